@@ -1,0 +1,114 @@
+=====================
+Design review record
+=====================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each row gives a case that failed, the fix
+now in the Almond-SFW design specification, and the bench run or flow run
+that covers it. The last five rows come from a second reading of the revised
+plan. No requirement was eased. Later work that changes the architecture is
+reviewed the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 36 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Updates A, B, A to one bank in consecutive cycles. The second A reads
+       before the first is written and merges with stale data. Distances 2 and
+       3 fail alike.
+     - high
+     - History registers B6 and B7. The merge takes the newest colliding write
+       from the write register, B6 or B7.
+     - same_word, random
+   * - One written-line miss per wave stalls B1 for up to 12 cycles, so a bank
+       needs 28 cycles for 16 updates and writes land 17 cycles after the port.
+     - high
+     - Allocate at once. The victim moves to an eviction entry, and
+       back-pressure acts only through withheld credits.
+     - evict_pressure, workload
+   * - A flush on the beat after a wave raises ``ctl_flush`` before the wave's
+       updates are sent. ``ctl_flush_done`` fires before set 15 is swept.
+     - high
+     - The flush travels in order to T6 and waits for empty tables and
+       crossbar. Completion waits for the sweep, the eviction entries and the
+       write-back path.
+     - flush
+   * - ``rst_n`` low with ``req_valid`` high takes and drops two beats. A
+       one-cycle pulse lets the levels leave reset apart. Reset between two L2
+       halves leaves an open burst.
+     - high
+     - ``req_ready`` gated by ``rst_n`` and both reset stages. Equal reset
+       stages at both levels. Every L2 write is complete on its own.
+     - reset
+   * - A mip-used map with 13 mips writes mip 9. Mip count 0 wraps the clamp.
+       ``u`` or ``v`` outside the map writes other data.
+     - high
+     - Width and height in the descriptor, lanes outside dropped, mip-used
+       clamped to 7, mip count 0 taken as 1.
+     - decode_limits
+   * - Pitch 256 cells with the bank from ``line[1:0]`` sends a 2 by 8 word
+       footprint to one bank (one wave in 16 cycles).
+     - medium
+     - Bank hash ``line[1:0] ^ line[3:2] ^ line[5:4]``, with ``line[1:0]``
+       recovered from bank and set.
+     - workload
+   * - Miss on word 0 with a clean victim, hit on word 1, eviction. Word 0
+       leaves as identity and its update is lost.
+     - medium
+     - Allocation sets the allocating word's written bit.
+     - evict_pressure, random
+   * - The top's structures need about 10,000 flops against 5,700 counted, so
+       its region would run at 76%.
+     - high
+     - Flops recounted, top region enlarged to stay under 65%, estimate
+       corrected at the first synthesis.
+     - first synthesis cell count and placed utilization (runs/)
+   * - At 0.092 um2 a logic cell the bank is wider than its 125 um slot.
+     - medium
+     - Bank outline from the synthesized area. Top coordinates derived from it.
+     - floorplan check in CI
+   * - About 300 L2 pins on a 20 um east strip leave 0.067 um a pin.
+     - medium
+     - East strip 30 um wide, L2 pins on M5 and M7.
+     - floorplan check in CI
+   * - One wire budget for every route, though bank 3 is 202 um and the L2
+       route 300 um from the top logic.
+     - low
+     - A budget for each route. The L2 route is registered at both ends.
+     - flat timing report per route
+   * - Six lines into one set of one bank in consecutive cycles (pitch 1024
+       cells). The fifth update's victim is still in B4, and a waiting
+       allocation has nowhere to hold the next update.
+     - high
+     - Allocate at once. Victim capture and background read-out wait for
+       pending writes. An old line's write is never forwarded into the new
+       line's merge.
+     - evict_pressure
+   * - A min-mip map reused as mip-used at one address after a flush hits the
+       old line, which is later evicted as min. L2 gets 0x00 instead of 0x08.
+     - high
+     - The flush sweep clears valid bits, and a hit requires the op to match.
+     - flush
+   * - Ten credits cannot all be home with six eviction entries, so a flush
+       that waits for credits hangs.
+     - high
+     - Six credits under the credit rule. The flush waits for empty tables and
+       crossbar registers, not credits, and the bank orders it behind received
+       updates.
+     - flush, evict_pressure
+   * - ``req_flush_done`` pulses while the last half-line is in the queue read
+       register.
+     - high
+     - Count half-lines read from the queue and not yet taken by L2. The count
+       must be zero.
+     - flush (L2 held not ready)
+   * - Reset in mid-wave. The remaining beats run with another wave's
+       descriptor.
+     - high
+     - After reset, wave beats are dropped until a beat 0. Configuration
+       packets are still processed.
+     - reset
