@@ -1,0 +1,58 @@
+# Testbench build and runs
+
+BENCH_BUILD := build/tb
+BENCH_TOP := almond_sfw_tb
+BENCH_JOBS ?= 4
+BENCH_RTL ?= rtl/sfw_pkg.sv $(sort $(wildcard rtl/models/*.sv)) $(sort $(filter-out rtl/sfw_pkg.sv,$(wildcard rtl/*.sv)))
+BENCH_SOURCES ?= tb/sfw_tb_pkg.sv tb/almond_sfw_tb.sv
+BENCH_DATA := $(wildcard tests/cases/*.hex)
+BENCH_RUNS ?= test=workload test=same_word test=evict_pressure test=flush test=descriptor test=decode_limits \
+              test=overflow test=reset test=random,seed=1 test=random,seed=2 test=random,seed=3
+BENCH_PERIOD_NS ?= 1
+BENCH_OBJ := $(BENCH_BUILD)/obj
+BENCH_BINARY := $(BENCH_OBJ)/V$(BENCH_TOP)
+MODEL := model/sfw_model.py
+
+.PHONY: bench bench-build bench-files model-check model-cases
+
+# List the sources once, for any simulator that reads a file list
+$(BENCH_BUILD)/bench.f: $(BENCH_RTL) $(BENCH_SOURCES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_SOURCES)) > $@
+
+bench-files: $(BENCH_BUILD)/bench.f
+
+$(BENCH_BINARY): $(BENCH_BUILD)/bench.f
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_OBJ) -f $(BENCH_BUILD)/bench.f > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
+
+bench-build: $(BENCH_BINARY)
+
+# Run every entry, one at a time, and require BENCH PASS as the last line of each
+bench: $(BENCH_BINARY) $(BENCH_DATA)
+	@mkdir -p $(BENCH_BUILD)/logs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/logs/$$run.log; \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  verdict=$$(grep -v '^- ' $$log | grep -v '^FIGURE ' | grep -v '^ *$$' | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    printf 'bench %-22s PASS %6.2f s\n' $$run $$seconds; \
+	  else \
+	    printf 'bench %-22s FAIL %6.2f s: %s\n' $$run $$seconds "$$(grep -m1 'BENCH FAIL\|%Error' $$log || echo "$$verdict")"; \
+	    failed=1; \
+	  fi; \
+	  grep '^FIGURE ' $$log || true; \
+	done; \
+	exit $$failed
+
+model-check:
+	python3 $(MODEL) check
+
+model-cases:
+	python3 $(MODEL) cases
