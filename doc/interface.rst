@@ -35,8 +35,8 @@ all ports have half of the 10 ns period.
    ``l2_word_en``      out  4     550 ps out  Bit ``i`` enables word ``i`` of the half
    ``l2_data``         out  256   550 ps out  Word ``i`` of the half in ``l2_data[64*i+63:64*i]``
    ``scan_en``         in   1     400 ps in   Low in ``func``, high in ``shift``
-   ``scan_in``         in   68    400 ps in   One bit a chain
-   ``scan_out``        out  68    450 ps out  One bit a chain
+   ``scan_in``         in   80    400 ps in   One bit a chain
+   ``scan_out``        out  80    450 ps out  One bit a chain
    ==================  ===  ====  ==========  ======================================================
 
 Request port
@@ -258,7 +258,7 @@ arrival at the registers.
    ``ctl_flush_done``         out      1       One-cycle pulse when the flush is complete
    ``ctl_ready``              out      1       Level, low in reset and during the tag sweep after it
    ``scan_en``                in       1       Scan enable
-   ``scan_in``, ``scan_out``  in, out  12, 12  One bit a chain
+   ``scan_in``, ``scan_out``  in, out  14, 14  One bit a chain
    =========================  =======  ======  ===============================================================
 
 The top rebuilds the line address of an eviction as ``{tag, set,
@@ -317,8 +317,8 @@ held.
 Scan ports
 ==========
 
-``scan_in[19:0]`` and ``scan_out[19:0]`` of the top serve the top's chains, and
-bits ``20+12*b`` to ``20+12*b+11`` serve the chains of ``u_bank<b>``. While
+``scan_in[23:0]`` and ``scan_out[23:0]`` of the top serve the top's chains, and
+bits ``24+14*b`` to ``24+14*b+13`` serve the chains of ``u_bank<b>``. While
 ``scan_en`` is high, each chain shifts one bit an edge from its ``scan_in``
 bit to its ``scan_out`` bit. A chain holds at most 600 flops. The chain lengths
 are those reported by scan insertion.

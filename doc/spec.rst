@@ -75,7 +75,8 @@ Wrapper                 Macro                          Outline (um)  Outline are
 
 Synthesis reports the Liberty area. The floorplan and the area figures below
 use the outline. Read data appear after the edge that samples the read. At
-``WAYS`` = 4 the design has 16 bank macros and 4 top macros, 20 in all.
+``WAYS`` = 5, the value set at the first synthesis (see Size), the design has
+20 bank macros and 4 top macros, 24 in all.
 
 Formats
 =======
@@ -432,16 +433,16 @@ after the floorplan. In the RTL the ``scan_out`` ports are tied low and
 ==================  =======  ================  =================================================================
 Level               Chains   Capacity (flops)  Ports
 ==================  =======  ================  =================================================================
-``sfw_bank``        12       7,200             ``scan_in[11:0]``, ``scan_out[11:0]``
-``almond_sfw`` own  20       12,000            ``scan_in[19:0]``, ``scan_out[19:0]``
-``u_bank<b>``       12 each                    ``scan_in[20+12*b+11:20+12*b]`` and the same bits of ``scan_out``
+``sfw_bank``        14       8,400             ``scan_in[13:0]``, ``scan_out[13:0]``
+``almond_sfw`` own  24       14,400            ``scan_in[23:0]``, ``scan_out[23:0]``
+``u_bank<b>``       14 each                    ``scan_in[24+14*b+13:24+14*b]`` and the same bits of ``scan_out``
 ==================  =======  ================  =================================================================
 
-The top's ports carry 68 chains in all (``SCAN_CHAINS``) and ``scan_en``.
-Clock gates are ``ICGx1`` with the test enable on ``scan_en``. Note that 12
-chains of 600 hold 7,200 flops against the bank's estimate of 6,500. If
-``WAYS`` is raised above 4, the bank's flop count must be checked against
-that and ``SCAN_BANK_CHAINS`` raised with it.
+The top's ports carry 80 chains in all (``SCAN_CHAINS``) and ``scan_en``.
+Clock gates are ``ICGx1`` with the test enable on ``scan_en``. The chain
+counts follow the first synthesis at ``WAYS`` = 5 (see Size): 7,505 flops in
+a bank and 12,197 in the top's own logic, so each chain holds about 540 and
+510 flops, within the 600 limit with room for small changes.
 
 Clocking
 ========
@@ -635,6 +636,22 @@ the first synthesis, never padded or cut.
 ``WAYS`` moves the bank's size the most. At the first synthesis it is set
 within 3 to 6 to bring the bank nearest 22,000 cells, and the macro count
 (``4 * WAYS + 4``) follows. Capacity follows ``WAYS`` but the rate does not.
+
+=========  ==============  =====  ===========  =======
+``WAYS``   Bank cells      Flops  Clock gates  Macros
+=========  ==============  =====  ===========  =======
+3          17,618          6,153  315          3
+4          20,067          6,821  347          4
+5          22,273          7,505  379          5
+=========  ==============  =====  ===========  =======
+
+The counts come from the first synthesis of the bank at each way count, at
+the SS corner with registers kept (runs/ holds the record). ``WAYS`` = 5 lands
+nearest 22,000 cells, so the bank has five data macros and the design 24
+macros in all. The top's own logic synthesized to about 60,000 cells and
+12,200 flops, three times its first estimate: the coalescer's compare and
+merge of 8 lanes against 16 open words takes about half of it, and every flop
+of the kit has only an inverted output, so most flops bring an inverter.
 SLVT cells are at most 28% of each level's cells. The cell ceilings are the
 sign-off limits, twice the estimates.
 

@@ -3,7 +3,7 @@
 module sfw_bank
   import sfw_pkg::*;
 #(
-  parameter int WAYS = 4
+  parameter int WAYS = 5
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -45,8 +45,8 @@ package sfw_pkg;
   localparam int BANK_CREDITS = 6;
 
   // Scan chains
-  localparam int SCAN_BANK_CHAINS = 12;
-  localparam int SCAN_TOP_CHAINS = 20;
+  localparam int SCAN_BANK_CHAINS = 14;
+  localparam int SCAN_TOP_CHAINS = 24;
   localparam int SCAN_CHAINS = SCAN_TOP_CHAINS + BANKS * SCAN_BANK_CHAINS;
 
   // L2 port
