@@ -1,0 +1,44 @@
+# Almond-SFW
+
+PROJECT_DIR := $(abspath .)
+PYTHON ?= python3
+export PROJECT_DIR
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include tb/bench.mk
+include flow/flow.mk
+-include flow/top.mk
+-include model/model.mk
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/almond_sfw.json"))["files"]))')
+MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
+
+.PHONY: help lint ci ci-function ci-flow ci-early signoff
+
+help:
+	@echo "make lint      lint the RTL"
+	@echo "make bench     run the testbench on the RTL"
+	@echo "make model     run the protocol model check (outside CI)"
+	@echo "make ci        what CI runs on every landing"
+	@echo "make signoff   rebuild every level to GDS and run the sign-off"
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall --top-module almond_sfw rtl/lint.vlt $(MODEL_FILES) $(RTL_FILES)
+
+# Check function: bench and mutants at both levels
+ci-function:
+	signoff run signoff/sfw_bank.toml --only lock,design,bench,mutants --out build/signoff/ci-sfw_bank
+	signoff run signoff/almond_sfw.toml --only lock,design,bench,mutants --out build/signoff/ci-almond_sfw
+
+# Place the bank and prove its netlist equal to the RTL
+ci-flow: place-bank equiv-bank check-floorplan-bank
+
+# Hold the constraints of both levels to the limits
+ci-early: place-bank synth-top
+	signoff run signoff/sfw_bank.toml --early $(BANK_PLACED_DEF) --out build/signoff/early-sfw_bank
+	signoff run signoff/almond_sfw.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/early-almond_sfw
+
+ci: lint ci-function ci-flow ci-early
