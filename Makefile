@@ -15,7 +15,7 @@ include flow/flow.mk
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/almond_sfw.json"))["files"]))')
 MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: help lint ci ci-function ci-flow ci-early signoff
+.PHONY: help lint xcheck ci ci-function ci-flow ci-early signoff
 
 help:
 	@echo "make lint      lint the RTL"
@@ -27,6 +27,16 @@ help:
 # Lint the RTL
 lint:
 	verilator --lint-only -Wall --top-module almond_sfw rtl/lint.vlt $(MODEL_FILES) $(RTL_FILES)
+
+# Check that no control output is unknown after reset, in four states
+XCHECK_BUILD = build/xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK_BUILD)
+	@printf '%s\n' $(abspath $(MODEL_FILES) $(RTL_FILES) tb/xcheck_tb.sv) > $(XCHECK_BUILD)/files.f
+	$(call sim_run,$(XCHECK_BUILD)/files.f,xcheck_tb,1) > $(XCHECK_BUILD)/xcheck.log 2>&1 \
+	  || { grep -m3 'unknown:' $(XCHECK_BUILD)/xcheck.log; tail -3 $(XCHECK_BUILD)/xcheck.log; exit 1; }
+	@grep '^xcheck:' $(XCHECK_BUILD)/xcheck.log
 
 # Check function: bench and mutants at both levels
 ci-function:

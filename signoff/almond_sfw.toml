@@ -43,3 +43,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [power]
 workload = "test=workload"
+
+# Own checks, each planted with a fault that it must catch
+[[fault]]
+patch = "tests/cases/xcheck_ready_unreset.patch"
+command = "make xcheck"
+says = "control outputs unknown"
