@@ -48,3 +48,7 @@ define run_equiv
 endef
 comma := ,
 space := $(subst x,,x x)
+
+# Four-state simulation of a file list
+# Arguments: file list, top module, seed. Exits nonzero on an error or a failed assertion.
+sim_run = poppy sim -f $(1) --top $(2) --seed $(3) --threads 4
