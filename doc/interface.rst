@@ -172,7 +172,9 @@ is taken, ``req_ready`` stays low up to and including the cycle in which
 ``req_flush_done`` is high. That cycle comes after L2 has taken all writes
 that hold an update covered by the flush, so the image rule above holds in
 it. Each flush gives one pulse, even when there is nothing to write.
-Beats taken after the pulse are processed as usual.
+Beats taken after the pulse are processed as usual. After the pulse, no L2
+write carries an update taken before the flush beat, so software can clear a
+map in L2 and start it again once it sees the pulse.
 
 Reset
 =====

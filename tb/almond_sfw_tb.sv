@@ -393,6 +393,8 @@ module almond_sfw_tb;
     $display("workload: %0d steady waves from cycle %0d to %0d", steady_last - steady_first + 1,
              board.wave_cycles[steady_first], board.wave_cycles[steady_last]);
     $display("FIGURE wave_interval_cycles %.2f", interval);
+    if (interval > 4.0)
+      fail($sformatf("steady waves were taken every %.2f cycles, more than 4.0", interval));
   endtask
 
   // Play a directed case from the reference model
@@ -572,10 +574,15 @@ module almond_sfw_tb;
     descriptor_t grid;
     descriptor_t used;
     descriptor_t late;
+    descriptor_t rows;
+    descriptor_t kept;
+    descriptor_t cut;
     lane_t lanes[WAVE_LANES];
     beat_t beat;
     int unsigned discarded;
     int unsigned waited;
+    int unsigned line_set;
+    int unsigned column;
     bit split;
     cycle_limit = 20000;
     grid = make_map(RESET_BASE, 256, 64, 256, 12, OP_MIN);
@@ -681,6 +688,52 @@ module almond_sfw_tb;
     send_block(7'd1, grid, 52, 3);
     if (board.beats_discarded != discarded + 3)
       fail("bench error: the monitor did not discard the three stray beats");
+    flush_and_wait();
+
+    // Reset in each cycle of a flush's way to the banks. Right after the tag sweep, two waves write two
+    // words of one line in every set of bank 0, and the flush behind them must wait for all of them. A
+    // bank that kept the cut flush would be sweeping while these updates arrive.
+    $display("reset: at each cycle after a flush beat");
+    rows = make_map(RESET_BASE + 37'h50_0000, 4096, 2, 4096, 12, OP_MIN);
+    declare_region(rows.base, map_words(rows), OP_MIN);
+    send_beat(descriptor_beat(7'd5, rows));
+    flush_and_wait();
+    set_l2(L2_READY);
+    for (int offset = 0; offset < 16; offset++) begin
+      send_beat(flush_beat());
+      idle(offset);
+      apply_reset(1);
+      for (int row = 0; row < 2; row++) begin
+        for (int lane = 0; lane < WAVE_LANES; lane++) begin
+          line_set = lane % SETS;
+          column = 4 * line_set + (line_set % 4 ^ line_set / 4);
+          lanes[lane] = make_lane(rows, 64 * column + 8 * (lane / SETS), row, LOD_BITS'(stimulus.below(256)));
+        end
+        send_wave(7'd5, 4'd0, lanes);
+        idle(6);
+      end
+      flush_and_wait();
+    end
+
+    // Cut a descriptor write off by reset while it waits behind two waves of 32 words in bank 0. The
+    // table must then hold the old descriptor or the new one, and the two differ in both halves.
+    $display("reset: descriptor write waiting in the ingress");
+    kept = make_map(RESET_BASE + 37'h30_0000, 256, 64, 256, 12, OP_MIN);
+    cut = make_map(RESET_BASE + 37'h40_0000, 256, 64, 256, 2, OP_MIN);
+    declare_region(kept.base, map_words(kept), OP_MIN);
+    declare_region(cut.base, map_words(cut), OP_MIN);
+    send_beat(descriptor_beat(7'd4, kept));
+    flush_and_wait();
+    for (int lane = 0; lane < WAVE_LANES; lane++)
+      lanes[lane] = make_lane(grid, 8 * (lane % 8), 5 * (lane / 8), 8'hA0);
+    send_wave(7'd1, 4'd0, lanes);
+    send_wave(7'd1, 4'd0, lanes);
+    idle(6);
+    send_beat(descriptor_beat(7'd4, cut));
+    apply_reset(2);
+    for (int lane = 0; lane < WAVE_LANES; lane++)
+      lanes[lane] = make_lane(kept, 4 * lane, lane % 4, 8'hA0);
+    send_wave(7'd4, 4'd0, lanes);
     flush_and_wait();
   endtask
 

@@ -212,12 +212,15 @@ package sfw_tb_pkg;
   class sfw_scoreboard;
     sfw_l2_memory l2;
 
-    // Descriptor table and ingress
-    descriptor_t descriptors[DESC_ENTRIES];
+    // Descriptor table and ingress. Each index lists every descriptor that the table may hold, because a
+    // write that no flush has confirmed may be lost to a reset.
+    descriptor_t choices[DESC_ENTRIES][$];
+    descriptor_t before_write[DESC_ENTRIES][$];
+    bit unconfirmed[DESC_ENTRIES];
     bit table_written[DESC_ENTRIES];
     bit wave_open;
     int unsigned next_beat;
-    descriptor_t wave_descriptor;
+    descriptor_t wave_choices[$];
     logic [MIP_BITS-1:0] wave_min_lod;
 
     // Expected image
@@ -242,8 +245,10 @@ package sfw_tb_pkg;
 
     function new(input sfw_l2_memory memory);
       l2 = memory;
-      foreach (table_written[i])
+      foreach (table_written[i]) begin
         table_written[i] = 0;
+        unconfirmed[i] = 0;
+      end
       wave_open = 0;
       next_beat = 0;
       beats = 0;
@@ -259,7 +264,8 @@ package sfw_tb_pkg;
       l2_writes = 0;
     endfunction
 
-    function string add_update(input word_addr_t address, input word_t value, input logic op);
+    // An optional update may reach L2 but need not, so it widens the bound and is never waited for.
+    function string add_update(input word_addr_t address, input word_t value, input logic op, input bit optional);
       logic region_type;
       line_addr_t line;
       if (!l2.region_op(address, region_type) || region_type != op)
@@ -269,22 +275,29 @@ package sfw_tb_pkg;
         return $sformatf("bench error: line %h is used by maps of both types", line);
       line_op[line] = op;
       expect_all[address] = expect_all.exists(address) ? merge_word(expect_all[address], value, op) : value;
-      pending.push_back('{flush_tag: flushes_accepted, address: address, value: value, op: op});
+      if (!optional)
+        pending.push_back('{flush_tag: flushes_accepted, address: address, value: value, op: op});
       return "";
     endfunction
 
+    // Decode a beat with every descriptor that its wave may use
     function string decode_beat(input beat_t beat);
       word_addr_t address;
       word_t value;
       string error;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (decode_lane(wave_descriptor, lane_of(beat, lane), wave_min_lod, address, value)) begin
-          lanes_kept++;
-          error = add_update(address, value, wave_descriptor.map_type);
-          if (error != "")
-            return error;
-        end else begin
-          lanes_dropped++;
+      bit optional;
+      optional = wave_choices.size() > 1;
+      foreach (wave_choices[choice]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (decode_lane(wave_choices[choice], lane_of(beat, lane), wave_min_lod, address, value)) begin
+            if (choice == 0)
+              lanes_kept++;
+            error = add_update(address, value, wave_choices[choice].map_type, optional);
+            if (error != "")
+              return error;
+          end else if (choice == 0) begin
+            lanes_dropped++;
+          end
         end
       end
       return "";
@@ -297,16 +310,19 @@ package sfw_tb_pkg;
       beats++;
       case (header.kind)
         KIND_DESC_WRITE: begin
-          descriptors[header.index] = descriptor_t'(beat[DESC_BITS-1:0]);
+          if (!unconfirmed[header.index])
+            before_write[header.index] = choices[header.index];
+          unconfirmed[header.index] = 1;
+          choices[header.index] = '{descriptor_t'(beat[DESC_BITS-1:0])};
           table_written[header.index] = 1;
           descriptor_writes++;
         end
         KIND_FLUSH: flushes_accepted++;
         KIND_WAVE: begin
           if (header.beat == 2'd0) begin
-            if (!table_written[header.index])
+            if (!table_written[header.index] || choices[header.index].size() == 0)
               return $sformatf("bench error: wave uses descriptor %0d before it was written", header.index);
-            wave_descriptor = descriptors[header.index];
+            wave_choices = choices[header.index];
             wave_min_lod = header.min_lod;
             wave_open = 1;
             waves++;
@@ -331,11 +347,19 @@ package sfw_tb_pkg;
       next_beat = 0;
     endfunction
 
-    // Once reset has acted, unflushed updates may be lost and open flushes never complete.
+    // Once reset has acted, unflushed updates may be lost and open flushes never complete. A descriptor
+    // write that no flush has confirmed then holds its old or its new descriptor.
     function void reset_discard();
       pending.delete();
       flushes_cancelled += flushes_accepted - flushes_done;
       flushes_done = flushes_accepted;
+      foreach (unconfirmed[index])
+        if (unconfirmed[index]) begin
+          foreach (before_write[index][i])
+            choices[index].push_back(before_write[index][i]);
+          before_write[index].delete();
+          unconfirmed[index] = 0;
+        end
     endfunction
 
     // Check and apply one accepted half-line
@@ -386,6 +410,13 @@ package sfw_tb_pkg;
       end
       pending = later;
       flushes_done++;
+
+      // Confirm the descriptor writes taken before the flush beat
+      foreach (unconfirmed[index])
+        if (unconfirmed[index]) begin
+          before_write[index].delete();
+          unconfirmed[index] = 0;
+        end
       return "";
     endfunction
 
