@@ -1,0 +1,51 @@
+Mutants and coverage
+====================
+
+The sign-off command's mutant and coverage checks were run at both levels
+with ``--only mutants,coverage`` (default draw), before and after the bench
+gained the cases below. The "before" figures of the bank come from the bench
+at four ways, those after from five ways, so the draws differ.
+
+=========  ==================  ======================  ==========================
+Level      Mutants, all        Mutants, control logic  Lines / branches covered
+=========  ==================  ======================  ==========================
+bank       25 of 30 (fail)     16 of 20                100% / 100%
+  after    28 of 30            18 of 20                100% / 100%
+top        24 of 30 (fail)     13 of 20 (fail)         99.6% / 99.3%
+  after    29 of 30            15 of 20                99.6% / 99.3%
+=========  ==================  ======================  ==========================
+
+Cases added to answer survivors: two frames on one map with the map cleared
+in L2 between the flushes (a line that a flush leaves valid, or a tag bit lost
+in the flush sweep), victim capture in every bank with a distinct mip in each
+word (a capture stored into the neighbouring word), six back-to-back victims
+on one way, waves with all 16 or 32 words in one bank, resets at each of 16
+cycles after a flush beat, and a descriptor write cut off by reset.
+
+Survivors that remain
+---------------------
+
+None of these is seen at the ports, for the reason given. No test was
+written for them.
+
+============================================  =====================================================================
+Survivor                                      Reason
+============================================  =====================================================================
+bank: ``sweep_dirty`` stuck at 1              A valid line always has a written bit: allocation sets one, and both
+                                              sweeps clear valid and written bits together
+bank, top: way 2 read enable stuck at 1       Read data are sampled only in the cycle after a read that an update
+                                              or a read-out issued, and the extra reads fall in other cycles
+bank: need bit ignored at capture             The need bit is cleared between marking and capture only by a
+                                              read-out issued earlier, which returns the same victim word
+bank, top: one line's valid bit left set      The line stays valid but clean, and a later update starts from the
+by a sweep                                    identity as a new line would. Only which line is evicted when changes,
+                                              which the specification leaves free
+top: one set's age matrix not reset           Only the replacement order differs, and every reachable age state is
+                                              a valid order
+top: ages reset on other sweep cycles         The set's ages still end at the reset value when the sweep ends
+top: coalescer entry 11 loaded every cycle    Entry 11 changes outside a write only while it is invalid, because a
+                                              waiting beat places at most 8 words, in entries 0 to 7
+top: ``upd_op`` register loaded every cycle   The bank reads ``upd_op`` only with ``upd_valid``
+============================================  =====================================================================
+
+These arguments were made by reading the RTL. None was proved by a tool.
