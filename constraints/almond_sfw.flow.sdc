@@ -20,6 +20,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
 
+# Banks
+# The frozen bank ties evc_word_en high, and its timing view has no arc on
+# that pin, so the word-enable registers behind it are held constant here.
+set_case_analysis 1 [get_pins u_bank*/evc_word_en]
+
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
@@ -46,11 +51,12 @@ set_output_delay {*}$outside -max 450 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Scan paths
-# The chains shift at 10 ns, so paths from scan_in and to scan_out get ten
-# cycles here and keep their hold check. The bank chains cross the die between
-# their ports and the banks, which does not fit the functional budgets.
-set_multicycle_path -setup 10 -from [get_ports scan_in*]
-set_multicycle_path -hold 9 -from [get_ports scan_in*]
+# The chains shift at 10 ns, and scan_en changes only between shift and
+# capture, so paths from scan_in and scan_en and to scan_out get ten cycles
+# here and keep their hold check. The bank chains and the scan_en tree cross
+# the die, which does not fit the functional budgets.
+set_multicycle_path -setup 10 -from [get_ports {scan_in* scan_en}]
+set_multicycle_path -hold 9 -from [get_ports {scan_in* scan_en}]
 set_multicycle_path -setup 10 -to [get_ports scan_out*]
 set_multicycle_path -hold 9 -to [get_ports scan_out*]
 

@@ -20,6 +20,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fak
 # Hold scan_en high: every flop shifts from its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold rst_n high: reset stays inactive while the tester shifts. Its
+# feed-through into req_ready gets no time under half-period budgets on both
+# sides, and it carries nothing that a shift depends on.
+set_case_analysis 1 [get_ports rst_n]
+
+# Banks
+# The frozen bank ties evc_word_en high, and its timing view has no arc on
+# that pin, so the word-enable registers behind it are held constant here.
+set_case_analysis 1 [get_pins u_bank*/evc_word_en]
+
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]

@@ -1,0 +1,54 @@
+# almond_sfw layout settings
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# Design
+export DESIGN_NAME = almond_sfw
+export DESIGN_NICKNAME = almond_sfw
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT SLVT
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/almond_sfw.flow.sdc
+
+# The flow no longer has SDC_FILE after the clock tree, so the hooks read this.
+export TOP_SDC = $(SDC_FILE)
+
+# Banks and memories
+# The bank views come from TOP_BANK_VIEWS. The memories' views are typical
+# only, so both corners read the same file.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(TOP_BANK_VIEWS)/sfw_bank.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_BANK_VIEWS)/sfw_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_BANK_VIEWS)/sfw_bank_fast.lib
+
+# Floorplan
+# The L-shaped die and core, and every region, come from scripts/top_floorplan.py.
+include $(TOP_FLOORPLAN)/outline.mk
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_dont_use.tcl
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/top_regions.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/top_dont_use.tcl
+
+# Routing
+# Signals stay on M2 to M7. M8 and M9 carry the power mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export SKIP_REPORT_METRICS = 1
