@@ -39,17 +39,21 @@ BANK_REPORTS = $(BANK_BUILD)/reports
 BANK_PLACED_DEF = $(BANK_REPORTS)/place/sfw_bank.def
 
 # The open flow for the bank
-# The platform sets its own DONT_USE_CELLS, so the list goes on the command
-# line. DFFHQx4 has no scan twin, and scan flops come in by script.
+# The platform sets its own DONT_USE_CELLS and FILL_CELLS, so the lists go on
+# the command line. DFFHQx4 has no scan twin, and scan flops come in by script.
+# The fillers leave out the platform's decap cells, whose M1 shapes would
+# break spacing to wires that are already routed.
 BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+BANK_FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 BANK_FLOW = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) BANK_OUTLINE=$(BANK_OUTLINE) \
-  NUM_CORES=8 DONT_USE_CELLS='$(BANK_DONT_USE)' $(call pnr_vars,$(BANK_SYNTH))
+  NUM_CORES=8 DONT_USE_CELLS='$(BANK_DONT_USE)' FILL_CELLS='$(BANK_FILL_CELLS)' $(call pnr_vars,$(BANK_SYNTH))
 
 STAMP = $(PYTHON) $(PROJECT_DIR)/scripts/stamp.py
 FORCE:
 
-.PHONY: synth-bank floorplan-bank place-bank check-floorplan-bank cts-bank equiv-bank early-bank FORCE
+.PHONY: synth-bank floorplan-bank place-bank check-floorplan-bank cts-bank grt-bank route-bank gds-bank views-bank \
+  picture-bank equiv-bank early-bank FORCE
 
 # Synthesis
 synth-bank: $(BANK_SYNTH)
@@ -93,12 +97,15 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_STAMPS)/place
 	@echo "place-bank: global placement, scan chains, repair and legalization"
 	$(BANK_FLOW) do-place
 
-# Report one stage in one mode: stage, database, mode, built tree (0 or 1)
+# Report one stage in one mode: stage, database, mode, built tree (0 or 1),
+# and the wires timed (placement, global_routing or extracted; placement if left out)
 define bank_report
 	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_HOOKS)/bank_report.tcl RUN_LOG_NAME_STEM=report_$(1)_$(3) \
 	  BANK_REPORT_ODB=$(2) BANK_REPORT_SDC=$(PROJECT_DIR)/constraints/sfw_bank.$(3).sdc \
 	  BANK_REPORT_MODE=$(3) BANK_REPORT_TREE=$(4) BANK_REPORT_DIR=$(BANK_REPORTS)/$(1) \
-	  > $(BANK_REPORTS)/$(1)/$(3).log 2>&1
+	  BANK_REPORT_PARASITICS=$(or $(5),placement) \
+	  BANK_REPORT_CONGESTION=$(BANK_WORK)/reports/asap7/sfw_bank/base/congestion_post_recover_power.rpt \
+	  BANK_REPORT_DRC=$(BANK_WORK)/reports/asap7/sfw_bank/base/5_route_drc.rpt > $(BANK_REPORTS)/$(1)/$(3).log 2>&1
 endef
 
 BANK_REPORT_INPUTS = $(BANK_HOOKS)/bank_report.tcl $(PROJECT_DIR)/scripts/stage_verdict.py \
@@ -158,3 +165,97 @@ BANK_EQUIV_STAGE ?= place
 equiv-bank: $(BANK_REPORTS)/$(BANK_EQUIV_STAGE)/verdict
 	@echo "equiv-bank: $(BANK_EQUIV_STAGE) netlist against the RTL"
 	$(call run_equiv,$(BANK_BUILD)/equiv,sfw_bank,$(BANK_RTL),$(BANK_REPORTS)/$(BANK_EQUIV_STAGE)/sfw_bank.v,$(BANK_LIBS),$(BANK_SYNTH_DIR)/hints,$(BANK_PARAMS))
+
+# Global route and repair on its wires
+grt-bank: $(BANK_REPORTS)/grt/verdict
+
+$(BANK_STAMPS)/grt: $(BANK_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(BANK_STAMPS)/cts $(BANK_HOOKS)/bank_route_keepouts.tcl --config $(BANK_CONFIG):Routing
+
+# The congestion reports of an earlier run go first, so that the report
+# below never reads a stale one.
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_STAMPS)/grt
+	@echo "grt-bank: global route, repair and antenna repair on M2 to M5"
+	rm -f $(BANK_WORK)/reports/asap7/sfw_bank/base/congestion*.rpt
+	$(BANK_FLOW) do-5_1_grt
+
+$(BANK_REPORTS)/grt/verdict: $(BANK_RESULTS)/5_1_grt.odb $(BANK_REPORT_INPUTS)
+	rm -rf $(BANK_REPORTS)/grt && mkdir -p $(BANK_REPORTS)/grt
+	$(call bank_report,grt,$(BANK_RESULTS)/5_1_grt.odb,func,1,global_routing)
+	$(call bank_report,grt,$(BANK_RESULTS)/5_1_grt.odb,shift,1,global_routing)
+	$(PYTHON) $(PROJECT_DIR)/scripts/stage_verdict.py $(BANK_REPORTS)/grt func shift --unmatched '$(PNR_UNMATCHED)'
+	@echo pass > $@
+
+# Detailed route, antenna repair and fillers
+route-bank: $(BANK_REPORTS)/grt/verdict $(BANK_REPORTS)/route/verdict
+
+$(BANK_STAMPS)/route: $(BANK_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(BANK_STAMPS)/grt --value "$(BANK_FILL_CELLS)"
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_STAMPS)/route
+	@echo "route-bank: detailed route, antenna repair and fillers"
+	$(BANK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BANK_REPORTS)/route/verdict: $(BANK_RESULTS)/5_route.odb $(BANK_REPORT_INPUTS)
+	rm -rf $(BANK_REPORTS)/route && mkdir -p $(BANK_REPORTS)/route
+	@echo "route-bank: timing on extracted wires, antennas and router markers"
+	$(call bank_report,route,$(BANK_RESULTS)/5_route.odb,func,1,extracted)
+	$(call bank_report,route,$(BANK_RESULTS)/5_route.odb,shift,1,extracted)
+	$(PYTHON) $(PROJECT_DIR)/scripts/stage_verdict.py $(BANK_REPORTS)/route func shift --unmatched '$(PNR_UNMATCHED)'
+	@echo pass > $@
+
+# Final database, netlist, parasitics and GDS
+# The data macros have no GDS in the kit, so they stay empty cells (GDS_ALLOW_EMPTY).
+BANK_FINAL = $(BANK_BUILD)/final
+gds-bank: $(BANK_FINAL)/sfw_bank.gds
+
+$(BANK_STAMPS)/final: $(BANK_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(BANK_STAMPS)/route
+
+$(BANK_RESULTS)/6_final.gds: $(BANK_STAMPS)/final
+	@echo "gds-bank: final database, extraction and GDS"
+	$(BANK_FLOW) do-finish do-gds
+
+$(BANK_FINAL)/sfw_bank.gds: $(BANK_RESULTS)/6_final.gds
+	rm -rf $(BANK_FINAL) && mkdir -p $(BANK_FINAL)
+	cp $(BANK_RESULTS)/6_final.def $(BANK_FINAL)/sfw_bank.def
+	cp $(BANK_RESULTS)/6_final.v $(BANK_FINAL)/sfw_bank.v
+	cp $(BANK_RESULTS)/6_final.spef $(BANK_FINAL)/sfw_bank.spef
+	cp $< $@
+	@echo "gds-bank: wrote $(BANK_FINAL)"
+
+# Hand-off views for the top
+# Each Liberty view is written in a session that loads only its corner,
+# because with several loaded every view takes the slow clock-to-output. The
+# constraints lose set_driving_cell, which the timing model would otherwise
+# count into every arc.
+BANK_VIEWS = $(BANK_BUILD)/views
+BANK_VIEW_CORNERS = slow fast typical
+views-bank: $(BANK_VIEWS)/sfw_bank.lef
+
+$(BANK_VIEWS)/sfw_bank.lef: $(BANK_FINAL)/sfw_bank.gds $(BANK_HOOKS)/bank_views.tcl $(BANK_FLOW_SDC)
+	rm -rf $(BANK_VIEWS) && mkdir -p $(BANK_VIEWS)
+	sed '/set_driving_cell/d' $(BANK_FLOW_SDC) > $(BANK_VIEWS)/sfw_bank.views.sdc
+	@for corner in $(BANK_VIEW_CORNERS); do \
+	  echo "views-bank: $$corner timing view"; \
+	  $(BANK_FLOW) run RUN_SCRIPT=$(BANK_HOOKS)/bank_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    BANK_VIEW_ODB=$(BANK_RESULTS)/6_final.odb BANK_VIEW_SPEF=$(BANK_FINAL)/sfw_bank.spef \
+	    BANK_VIEW_SDC=$(BANK_VIEWS)/sfw_bank.views.sdc BANK_VIEW_DIR=$(BANK_VIEWS) \
+	    > $(BANK_VIEWS)/$$corner.log 2>&1 || { tail -20 $(BANK_VIEWS)/$$corner.log; exit 1; }; \
+	  test -s $(BANK_VIEWS)/sfw_bank_$$corner.lib || exit 1; \
+	done
+	cp $(BANK_FINAL)/sfw_bank.v $(BANK_FINAL)/sfw_bank.spef $(BANK_FINAL)/sfw_bank.gds $(BANK_VIEWS)/
+	cp $(PROJECT_DIR)/constraints/sfw_bank.func.sdc $(PROJECT_DIR)/constraints/sfw_bank.shift.sdc $(BANK_VIEWS)/
+	test -s $(BANK_VIEWS)/sfw_bank.abstract.lef
+	mv $(BANK_VIEWS)/sfw_bank.abstract.lef $@
+	@echo "views-bank: wrote $(BANK_VIEWS)"
+
+# Picture of the routed bank for the documents
+picture-bank: $(BANK_FINAL)/sfw_bank.png
+
+$(BANK_FINAL)/sfw_bank.png: $(BANK_FINAL)/sfw_bank.gds $(BANK_HOOKS)/bank_picture.tcl
+	QT_QPA_PLATFORM=offscreen BANK_PICTURE_DEF=$(BANK_FINAL)/sfw_bank.def BANK_PICTURE=$@ \
+	  BANK_PICTURE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(BANK_LEFS)" \
+	  timeout 600 openroad -no_init -exit $(BANK_HOOKS)/bank_picture.tcl > $(BANK_FINAL)/picture.log 2>&1
+	test -s $@
+	@echo "picture-bank: wrote $@ (copy it to doc/images to publish it)"

@@ -8,3 +8,22 @@ bank-cts-2,sfw_bank,clock tree,41.3,0,14.8,,,5856,25897
 bank-synth-3,sfw_bank,synthesis,2,0,,,,5417,22353
 bank-place-3,sfw_bank,placement,34.8,0,0.1,,,6273,25278
 bank-cts-3,sfw_bank,clock tree,45.9,0,13.7,,,6685,29221
+top-synth-1,almond_sfw,synthesis,-236,-201760,,,,35199,61642
+top-synth-2,almond_sfw,synthesis,-344,-141168,,,,37186,58773
+top-place-1,almond_sfw,placement,-241.1,-49443.8,,,,,
+top-place-2,almond_sfw,placement,-211.3,-45906.0,,,,,
+top-place-3,almond_sfw,placement,30.3,0,,,,,
+top-place-4,almond_sfw,placement,-115.5,-5026.9,,,,14984,74919
+top-place-5,almond_sfw,placement,-113.7,-4894.9,,,,,
+bank-grt-1,sfw_bank,global route,24.3,0,15.0,300,,,
+bank-route-1,sfw_bank,detailed route,,,,300,6,,
+bank-grt-2,sfw_bank,global route,24.5,0,14.7,247,,6717,29920
+bank-route-2,sfw_bank,detailed route,,,,247,3,6717,29920
+bank-grt-3,sfw_bank,global route,16.3,0,14.8,303,,6732,30115
+bank-route-3,sfw_bank,detailed route,25.6,0,13.3,303,0,6732,30115
+top-place-6,almond_sfw,placement,15.1,0,,,,15290,77533
+top-place-7,almond_sfw,placement,-66.2,-1195.7,,,,15380,76968
+top-place-8,almond_sfw,placement,-409.2,-44031.4,,,,15220,76443
+top-place-9,almond_sfw,placement,25.4,0,,,,14789,72897
+bank-signoff-1,sfw_bank,sign-off,32.5,0,13.1,,0,6732,30110
+bank-signoff-2,sfw_bank,sign-off,32.5,0,13.1,,0,6732,30110

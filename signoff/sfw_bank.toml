@@ -34,6 +34,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["evc_word_en"]
+reason = "the frozen design ties evc_word_en high (Almond-SFW interface specification, Bank ports); the ECO drives it from the written bits"
+
 [power]
 workload = "test=workload"
 

@@ -13,13 +13,16 @@ if {![llength $macros]} {
 
 # Size the row of facing pairs
 # A pair is a mirrored macro (pins east) and a plain one (pins west) with the
-# read-merge-write channel between them. Pairs stand back to back.
+# read-merge-write channel between them. Pairs stand back to back, a few sites
+# apart: the macros' obstructions cover M1 to M3 whole, and a sliver between
+# two of them breaks the metal spacing rule where no router can mend it.
 set master [[lindex $macros 0] getMaster]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 set channel 20.0
+set back 0.108
 set pairs [expr {([llength $macros] + 1) / 2}]
-set span [expr {[llength $macros] * $width + $pairs * $channel}]
+set span [expr {[llength $macros] * $width + $pairs * $channel + ($pairs - 1) * $back}]
 
 # Put the row flush with the north edge of the core, centred
 # The macro pins are on M4 at multiples of 0.048 um from the macro origin, so
@@ -41,6 +44,6 @@ foreach inst $macros {
   $inst setPlacementStatus FIRM
   lappend placed [$inst getName]
   puts [format "bank_macros: %s %s at (%.3f, %.3f)" [$inst getName] $orientation $x $y]
-  set x [expr {$x + $width + ($slot == 0 ? $channel : 0.0)}]
-  set x [expr {round($x / $site) * $site}]
+  set x [expr {$x + $width + ($slot == 0 ? $channel : $back)}]
+  set x [expr {ceil($x / $site - 1e-9) * $site}]
 }

@@ -24,6 +24,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # Die and core come from the synthesized area (scripts/bank_outline.py).
@@ -49,6 +50,7 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(BANK_SCRIPTS)/bank_route_keepouts.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
