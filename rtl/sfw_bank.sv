@@ -228,9 +228,19 @@ module sfw_bank
   assign evc_word_en = 1'b1;
   assign scan_out = '0;
 
+  // Arm the checks once reset has been seen, because a random start leaves
+  // the state that they read unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_stage2_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that every update is written exactly six edges after the pins
   always_ff @(posedge clk) begin
-    if (reset_stage2_n && $past(reset_stage2_n, 1) && $past(reset_stage2_n, 2) && $past(reset_stage2_n, 3)
+    if (checks_armed && reset_stage2_n && $past(reset_stage2_n, 1) && $past(reset_stage2_n, 2) && $past(reset_stage2_n, 3)
         && $past(reset_stage2_n, 4) && $past(reset_stage2_n, 5)) begin
       assert ((|write_enable) == $past(upd_valid, 5))
         else $error("sfw_bank: macro write is not six edges after the update was on the pins");

@@ -356,9 +356,19 @@ module sfw_bank_evict
     idle = (count_q == '0) & !evc_valid_q;
   end
 
+  // Arm the checks once reset has been seen, because a random start leaves
+  // the state that they read unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check credits, entries and capture targets
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(b0_valid && outstanding_q == '0))
         else $error("sfw_bank_evict: update arrived with no credit outstanding");
       assert (!(alloc_valid && full))

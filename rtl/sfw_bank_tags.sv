@@ -319,9 +319,19 @@ module sfw_bank_tags
     end
   end
 
+  // Arm the checks once reset has been seen, because a random start leaves
+  // the state that they read unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the hit vector
   always_ff @(posedge clk) begin
-    if (rst_n & b0_valid) begin
+    if (checks_armed && rst_n & b0_valid) begin
       assert ((hit & (hit - WAYS'(1))) == '0)
         else $error("sfw_bank_tags: update hits more than one way");
     end

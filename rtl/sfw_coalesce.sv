@@ -582,9 +582,19 @@ module sfw_coalesce
 
   assign tables_empty = !fill_closed_q && fill_count_q == '0 && drain_valid_q == '0;
 
+  // Arm the checks once reset has been seen, because a random start leaves
+  // the state that they read unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the table bookkeeping
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert (!(process_all && fill_total > (COUNT_BITS + 1)'(ENTRIES)))
         else $error("coalesce: table overfilled");
       assert (overflow == (fill_total > (COUNT_BITS + 1)'(ENTRIES)))

@@ -114,9 +114,19 @@ module sfw_ingress
     skid_data_q <= skid_data_d;
   end
 
+  // Arm the checks once reset has been seen, because a random start leaves
+  // the state that they read unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the skid buffer never overflows
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert (!(accept && !discard && port_held))
         else $error("ingress: beat accepted with the skid buffer full");
     end

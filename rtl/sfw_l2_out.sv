@@ -159,9 +159,19 @@ module sfw_l2_out
   assign read_credit = (count_q != COUNT_BITS'(CREDITS)) | accepted_q;
   assign idle = count_q == '0;
 
+  // Arm the checks once reset has been seen, because a random start leaves
+  // the state that they read unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that nothing is dropped on the way
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert (!(read_valid && held_valid_q && !move))
         else $error("l2_out: read register overwritten");
       assert (!(move && skid_valid_q[1] && !out_free))

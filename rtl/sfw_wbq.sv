@@ -363,9 +363,19 @@ module sfw_wbq
     end
   end
 
+  // Arm the checks once reset has been seen, because a random start leaves
+  // the state that they read unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the word order and the assembly registers
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!arrive[b] || evc_word[b] == expect_q[b])
           else $error("wbq: bank %0d sent word %0d, expected %0d", b, evc_word[b], expect_q[b]);

@@ -191,9 +191,19 @@ module sfw_xbar
   assign ctl_flush = ctl_flush_q;
   assign req_flush_done = req_flush_done_q;
 
+  // Arm the checks once reset has been seen, because a random start leaves
+  // the state that they read unknown until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check credits and the bank hash
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (credit_count_q[b] <= CREDIT_BITS'(BANK_CREDITS))
           else $error("xbar: bank %0d holds more than %0d credits", b, BANK_CREDITS);
