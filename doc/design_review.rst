@@ -112,3 +112,14 @@ reviewed the same way and added here.
      - After reset, wave beats are dropped until a beat 0. Configuration
        packets are still processed.
      - reset
+   * - Two eviction entries wait for one row (protocol model, bank pipeline).
+       With three ways or fewer, a way becomes the oldest again within three
+       updates, so a new victim of that way is allocated while the previous
+       victim still waits for the same row, and a capture can reach the wrong
+       entry.
+     - medium
+     - None at ``WAYS`` = 5, where the way cannot become the oldest again in
+       time. The claimed-bit rule that removes it at any way count is recorded
+       in the Protocol model check document. The RTL gives the allocating
+       update its own entry, which the model did not prove safe. Open.
+     - ``make model`` (pipeline model, claimed-bit rule)
