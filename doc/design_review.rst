@@ -5,8 +5,8 @@ Design review record
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row gives a case that failed, the fix
 now in the Almond-SFW design specification, and the bench run or flow run
-that covers it. The last five rows come from a second reading of the revised
-plan. No requirement was eased. Later work that changes the architecture is
+that covers it. Five rows come from a second reading of the revised plan,
+and the last row from the protocol model check. No requirement was eased. Later work that changes the architecture is
 reviewed the same way and added here.
 
 .. list-table::
