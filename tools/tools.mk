@@ -52,3 +52,9 @@ space := $(subst x,,x x)
 # Four-state simulation of a file list
 # Arguments: file list, top module, seed. Exits nonzero on an error or a failed assertion.
 sim_run = poppy sim -f $(1) --top $(2) --seed $(3) --threads 4
+
+# Zero-delay simulation of gate netlists with the kit's cell models
+# Arguments: file list, top module, parameters of the top (NAME=VALUE), macros
+# (NAME or NAME=VALUE), plusargs of the testbench. Timing checks and specify
+# paths are off, so only the function of the cells is simulated.
+sim_netlist = poppy sim -f $(1) --top $(2) -nospecify --threads 4 $(addprefix -G ,$(3)) $(addprefix -D ,$(4)) $(5)
