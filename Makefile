@@ -10,6 +10,7 @@ include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
 -include flow/top.mk
+include scripts/signoff.mk
 -include model/model.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/almond_sfw.json"))["files"]))')

@@ -116,6 +116,10 @@ class Checker:
         width = self.core[2] - self.core[0]
         height = self.core[3] - self.core[1]
         print(f"  core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
+        if "DIE_AREA" in self.values:
+            die = [float(v) for v in self.values["DIE_AREA"].split()]
+            if any(abs(a - b) > 1e-3 for a, b in zip(die, self.design.die)):
+                return [f"the layout's die {self.design.die} is not the floorplan's {die}"]
         rows = self.design.rows
         if rows:
             top = max(y for _, y, _, _ in rows) + 0.27
