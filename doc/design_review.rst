@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row gives a case that failed, the fix
 now in the Almond-SFW design specification, and the bench run or flow run
 that covers it. Five rows come from a second reading of the revised plan,
-and the last row from the protocol model check. No requirement was eased. Later work that changes the architecture is
-reviewed the same way and added here.
+and the last row from the protocol model check. No requirement was eased.
+Later work that changes the architecture is reviewed the same way and added
+here.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,8 @@ Top-level ports
 
 Input budgets give the external delay after the clock edge, output budgets
 the delay that the receiver needs before the next edge. In ``shift`` mode
-all ports have half of the 10 ns period.
+all ports have half of the 10 ns period, and ``rst_n`` must be held high,
+because its path to ``req_ready`` is not timed in that mode.
 
 .. table:: ``almond_sfw``
 
@@ -225,7 +226,8 @@ Throughput
 
 When all updates hit in their banks and each wave has at most 16 distinct words
 spread four to a bank, the block takes one beat a cycle, one wave every 4
-cycles. The sustained workload must show at most 4.0 cycles per wave taken.
+cycles. The sustained workload must show at most 4.0 cycles per wave taken,
+and the testbench measured 4 in the bank's sign-off run (bank-signoff-2).
 A wave with more distinct words, an uneven spread over the banks, misses on
 written lines or L2 back-pressure all lower ``req_ready`` for a while, and
 do not lose updates.
@@ -321,9 +323,10 @@ Scan ports
 
 ``scan_in[23:0]`` and ``scan_out[23:0]`` of the top serve the top's chains, and
 bits ``24+14*b`` to ``24+14*b+13`` serve the chains of ``u_bank<b>``. While
-``scan_en`` is high, each chain shifts one bit an edge from its ``scan_in``
-bit to its ``scan_out`` bit. A chain holds at most 600 flops. The chain lengths
-are those reported by scan insertion.
+``scan_en`` and ``rst_n`` are high, each chain shifts one bit an edge from its
+``scan_in`` bit to its ``scan_out`` bit. A chain holds at most 600 flops. The
+chain lengths are those reported by scan insertion, at most 537 flops in a
+bank chain (bank-place-3) and 509 in a top chain (top-place-9).
 
 Requests that meet
 ==================

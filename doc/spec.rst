@@ -25,10 +25,10 @@ Item                   Name
 Levels                 ``almond_sfw`` (top), ``sfw_bank`` (bank)
 Bank instances         ``u_bank0`` to ``u_bank3``
 Clock and reset        ``clk``, ``rst_n`` (active low, synchronous)
-Modes                  ``func`` (1.0 ns), ``shift`` (10 ns, ``scan_en`` high)
+Modes                  ``func`` (1.0 ns), ``shift`` (10 ns, ``scan_en`` and ``rst_n`` high)
 Top port prefixes      ``req_`` (requests), ``l2_`` (L2 port), ``scan_``
 Bank port prefixes     ``upd_`` (updates in), ``evc_`` (evictions out), ``ctl_`` (flush and status), ``scan_``
-Bank parameter         ``WAYS``, planned 4, accepted 3 to 6 (16 sets, fixed)
+Bank parameter         ``WAYS``, 5 as built, accepted 3 to 6 (16 sets, fixed)
 Formats and constants  package ``sfw_pkg``
 =====================  =======================================================================================
 
@@ -44,18 +44,18 @@ most, so the full input rate is one wave every 4 cycles. A wave names one
 descriptor, which locates its feedback map. Descriptor writes and the
 frame-end flush arrive as packets on the same bus.
 
-========  ==================  =======================================================================
+========  ==================  =============================================================================================
 Stage     Unit                Work
-========  ==================  =======================================================================
+========  ==================  =============================================================================================
 T0        ``sfw_ingress``     Port registers and a 2-entry skid buffer
 T1        ``sfw_desc_table``  Descriptor read on beat 0 and held for beats 1 to 3, descriptor writes
-T2, T3    ``sfw_decode``      Cell, bounds, address and clamped mip of each lane (two-stage multiply)
-T4, T5    ``sfw_coalesce``    Compare each lane with the wave's open words (T4), merge or allocate (T5)
-T6        ``sfw_xbar``        Map base added, bank picked, one update a cycle to each bank with a credit
+T2, T3    ``sfw_decode``      Cell, bounds, word offset and clamped mip of each lane (two-stage multiply)
+T4, T5    ``sfw_coalesce``    Compare each lane with the wave's open words and pick its bank (T4), merge or allocate (T5)
+T6        ``sfw_xbar``        Map base added, one update a cycle to each bank with a credit
 B0 to B7  ``sfw_bank``        Read-merge-write cache
 T7        ``sfw_wbq``         Four half-line assembly registers and the 64-line write-back queue
-T8        ``sfw_l2_out``      L2 output register and skid buffer in the east strip
-========  ==================  =======================================================================
+T8        ``sfw_l2_out``      Read register, then L2 output register and skid buffer in the east strip
+========  ==================  =============================================================================================
 
 The descriptor table is two single-port 128x64 macros (``u_desc_low`` holds
 bits 63:0, ``u_desc_high`` bits 127:64). A descriptor write takes the T1 slot
@@ -171,22 +171,32 @@ Coalescer
 =========
 
 T4 compares each of the beat's 8 lanes with the open entries of the wave's
-table, with the beat's other lanes, and with the previous beat's lanes that T5
-is still allocating. T5 then merges each lane into its matching entry or
-allocates a new one, so a word never takes two entries of one table. An entry
-holds the 24-bit word offset within the map and the 64-bit merged value. The
-wave's base and op travel with the table.
+table, with the beat's other lanes, and with the previous beat's new words
+that T5 is still allocating. A beat 0 starts a new wave and matches only its
+own lanes. T4 also picks the bank of each lane from the low 9 bits of the map
+base plus the word offset, whose bits 8:3 are ``line[5:0]``. T5 then merges
+each lane into its matching entry or allocates a new one, so a word never
+takes two entries of one table. An entry holds the 24-bit word offset within
+the map, the bank and the 64-bit merged value. The wave's base and op travel
+with the table, which also counts its words for each bank.
 
-Two tables of 16 entries alternate. One fills with the current wave while T6
-drains the other, up to one entry a cycle for each bank. A wave of at most 16
-distinct words spread four to a bank drains in 4 cycles, which keeps up with
-the input.
+There are two tables of 16 entries. T5 writes the fill table, and T6 drains
+the drain table, up to one entry a cycle for each bank. The fill table closes
+after beat 3 of its wave, at a flush, when a beat 0 finds it still holding
+words, or when it overflows. A closed table is copied whole into the drain
+table once the drain table is empty, or on the edge at which its last entries
+leave, and the fill table then starts empty. That last case is told from the
+bank counts and the credits, so the crossbar's pick stays off the stall path.
+A wave of at most 16 distinct words spread four to a bank drains in 4 cycles,
+which keeps up with the input.
 
-A wave with more than 16 distinct words fills its table, which then closes
-early. The wave continues in the other table once that has drained, and the
-input stalls meanwhile. A word can then appear in both tables and reach its
-bank twice. That is harmless, because the merge is commutative and
-idempotent. Separate waves are not merged.
+A beat that brings more new words than the fill table has room for
+overflows it. The beat's lanes that hit words already in the table are merged
+into it, the table closes, and the beat's new words wait in T5 until the copy
+has emptied the fill table. The input stalls meanwhile. Later beats of the
+wave are compared only with the new table, so a word can appear in both tables
+and reach its bank twice. That is harmless, because the merge is commutative
+and idempotent. Separate waves are not merged.
 
 Bank selection
 ==============
@@ -249,7 +259,7 @@ reused with another type does not merge into an old line. Because a miss always
 allocates, at most one way can hit and the hit vector is one-hot.
 
 The LRU state is an age matrix. For each pair of ways one bit records which
-is older, ``WAYS * (WAYS - 1) / 2`` bits a set (6 at 4 ways), so any way count
+is older, ``WAYS * (WAYS - 1) / 2`` bits a set (10 at 5 ways), so any way count
 works. A hit or allocation makes its way the newest. The victim is the way
 older than all the others. The tag sweep after reset orders each set by way
 number, with way 0 oldest.
@@ -307,15 +317,27 @@ The victim's words reach the entry in two ways.
   else the macro data) into the entry. The first capture wins. At most one
   entry waits for any row.
 * Background read-out. The entry reads its remaining written words through
-  its way's read port on cycles when no update reads that way. It starts only
-  after the victim line's last write in flight has been committed. A read
-  result does not overwrite a captured word.
+  its way's read port on cycles when no update reads that way, lowest entry
+  and lowest word first. The first read is sampled at the fourth edge after
+  allocation at the earliest. The victim line's last write in flight commits
+  by the third, because the victim is never the way that the previous update
+  touched, so there is one cycle of margin. A read result does not overwrite a
+  captured word.
 
-Words leave on ``evc_*`` one a cycle, word 0 to word 7, while ``evc_ready`` is
-high. An unwritten word carries the identity value. In the frozen design
+Entries leave in the order in which they were taken, first in, first out.
+The head entry sends word 0 to word 7 on ``evc_*``, one a cycle while
+``evc_ready`` is high, and each word waits only until it has been captured or
+read. An unwritten word carries the identity value. In the frozen design
 ``evc_word_en`` is tied high. The written bit of each word is still kept in the
 eviction output register, where it selects identity or data, and spare cells
 sit near the eviction port (see ECO).
+
+With 3 ways or fewer, a way can become the oldest again within three updates.
+A new victim of that way can then be taken while an older entry still waits
+for the same row, and the capture can reach the wrong entry. The claimed-bit
+rule of the Protocol model check removes this case, and the RTL does not
+implement it. The bank is built with 5 ways, where the case cannot occur, and
+the Design review record keeps it open for the smaller way counts.
 
 Credits
 -------
@@ -357,20 +379,28 @@ Each bank's eviction words go to that bank's half-line assembly register.
 Words 0 to 3 form the low half and words 4 to 7 the high half. A complete half
 is written into ``u_queue_low`` or ``u_queue_high`` in the line's queue slot.
 A line takes its slot with its low half and frees it when its high half is
-read. The assembly register holds ``evc_ready`` low while its half waits for
-the queue.
+read. While a complete half waits for its queue write, the first word of the
+next half goes to a spill register beside the assembly register, so the bank
+can keep sending. ``evc_ready`` falls only while a half waits and the spill
+register is full.
 
-Each queue macro is single-port. When a read and a write want one macro in the
-same cycle, the read goes first, because reads of a line alternate between
-the two macros and a write then waits at most one cycle. When two banks
-complete a half in the same cycle, the writes take turns in round-robin order.
+Each queue macro is single-port, and reads go first. The queue predicts the
+next cycle's read and grants the queue writes for that cycle a cycle ahead,
+at most one a macro and none for the macro that the read will use. Reads of
+a line alternate between the two macros, so a write waits at most one cycle
+for a read. Banks whose halves want the same macro take turns in round-robin
+order, and a low half is granted only while a slot is free.
 
 The queue reads one half-line a cycle while the L2 path has room. It takes
 the lines in slot order, low half first, each half once it has been written.
-The read register drives a full-cycle route to the east strip, where
-``sfw_l2_out`` registers the half-line again and keeps a skid buffer. Each L2
-write carries its address, half, op and word enables, so no write depends
-on another.
+The half-line goes to a read register beside the queue, which drives a
+full-cycle route to the east strip. There ``sfw_l2_out`` registers it again
+in the output register, backed by a 2-entry skid buffer. At most 4
+half-lines are on their way from the queue read to L2's acceptance, as many
+as the read register, the output register and the skid buffer hold. The
+count sees an acceptance a cycle late, and 4 still keep one half-line a cycle
+moving. Each L2 write carries its address, half, op and word enables, so no
+write depends on another.
 
 Flush
 =====
@@ -419,30 +449,32 @@ usual meanwhile.
 
 Each bank then runs the tag sweep. It clears the valid and written bits of one
 set a cycle for 16 cycles and orders the set's ages. Tags, data, written bits
-and ages have no reset input, and the sweep takes its place. ``ctl_ready`` is low during reset and the
-sweep, the bank returns no credits until it rises, and ``req_ready`` stays low
-until all banks report ``ctl_ready``.
+and ages have no reset input, and the sweep takes its place. ``ctl_ready`` is
+low during reset and the sweep, the bank returns no credits until it rises,
+and ``req_ready`` stays low until all banks report ``ctl_ready``.
 
 Scan
 ====
 
-Every flop is a scan flop on a chain of at most 600 flops. Scan is inserted
-after the floorplan. In the RTL the ``scan_out`` ports are tied low and
-``scan_in`` is unread, except that the top wires the bank chains through.
+Every flop is a scan flop on a chain of at most 600 flops. The layout flow
+swaps each flop for its scan twin after the floorplan and stitches the chains
+after the first global placement, in placement order. In the RTL the
+``scan_out`` ports are tied low and ``scan_in`` is unread, except that the top
+wires the bank chains through.
 
-==================  =======  ================  =================================================================
-Level               Chains   Capacity (flops)  Ports
-==================  =======  ================  =================================================================
-``sfw_bank``        14       8,400             ``scan_in[13:0]``, ``scan_out[13:0]``
-``almond_sfw`` own  24       14,400            ``scan_in[23:0]``, ``scan_out[23:0]``
-``u_bank<b>``       14 each                    ``scan_in[24+14*b+13:24+14*b]`` and the same bits of ``scan_out``
-==================  =======  ================  =================================================================
+==================  =======  ================  =============  ===============  =================================================================
+Level               Chains   Capacity (flops)  Longest chain  Run              Ports
+==================  =======  ================  =============  ===============  =================================================================
+``sfw_bank``        14       8,400             537            bank-place-3     ``scan_in[13:0]``, ``scan_out[13:0]``
+``almond_sfw`` own  24       14,400            509            top-place-9      ``scan_in[23:0]``, ``scan_out[23:0]``
+``u_bank<b>``       14 each                                                    ``scan_in[24+14*b+13:24+14*b]`` and the same bits of ``scan_out``
+==================  =======  ================  =============  ===============  =================================================================
 
 The top's ports carry 80 chains in all (``SCAN_CHAINS``) and ``scan_en``.
-Clock gates are ``ICGx1`` with the test enable on ``scan_en``. The chain
-counts follow the first synthesis at ``WAYS`` = 5 (see Size): 7,505 flops in
-a bank and 12,197 in the top's own logic, so each chain holds about 540 and
-510 flops, within the 600 limit with room for small changes.
+Clock gates are ``ICGx1`` with the test enable on ``scan_en``. Synthesis
+infers them only for enables of 16 bits or more (bank-synth-2). The chain
+counts follow the synthesized flops at ``WAYS`` = 5, 7,505 in a bank
+(bank-synth-3) and 12,204 in the top's own logic (top-synth-2).
 
 Clocking
 ========
@@ -451,20 +483,26 @@ There is one clock and no asynchronous domain. Each level has one clock tree.
 The bank's tree is built from its ``clk`` pin. The top balances its tree to
 the bank's pin-to-register latency, taken from the bank's timing view, so the
 registers on both sides of a bank boundary see the clock at the same mean
-time. The macros' clock pins are hung on the register tree.
+time. The macros' clock pins are hung on the register tree. In the bank they
+are taken off the clock net before the tree is built, and each macro is then
+clocked from a copy of its nearest leaf buffer in the tree's ungated part, so
+that no macro waits on an unrelated clock enable (bank-cts-1).
 
-============================  ==========================================================
+============================  ================================================================
 Setting                       Value
-============================  ==========================================================
+============================  ================================================================
 ``func``                      1.0 ns, ``scan_en`` held low
-``shift``                     10 ns (100 MHz scan shift), ``scan_en`` held high
+``shift``                     10 ns (100 MHz scan shift), ``scan_en`` high, ``rst_n`` high
 Uncertainty                   30 ps setup, 10 ps hold, at all corners and in both modes
 On-chip variation             5% on cells and nets
-Bank pin-to-register latency  to be measured after the bank's clock tree
-============================  ==========================================================
+Bank clock latency            289 ps at SS, skew 47.7 ps, port skew 22.2 ps (bank-signoff-2)
+Top clock tree                not built yet, so the top's latency, skew and hold are not measured
+============================  ================================================================
 
-The macros come with a typical timing view only. Their delays take a 10%
-derate in place of 5%, and figures through a macro are estimates.
+The top reads the timing views that the bank flow writes from the routed bank,
+one corner a session. The macros come with a typical timing view only. Their
+delays take a 10% derate in place of 5%, and figures through a macro are
+estimates.
 
 Partition budgets
 =================
@@ -487,23 +525,38 @@ other ``l2_*``                         550 ps out  420 ps from the east strip re
 
 The path from ``rst_n`` to ``req_ready`` has 1000 - 400 - 450 - 30 = 120 ps.
 That leaves room for one AND gate and the port buffers, so the gate is placed
-beside the request pins.
+beside the request pins. At placement it kept +28.1 ps (top-place-9).
 
-Each route at the top has a separate wire budget. Lengths are taken from the
-floorplan estimate below.
+In the ``shift`` mode, half-period budgets on both sides leave that
+feed-through no time at all, and it was the only miss of top-place-9 in that
+mode (-121.9 ps). The shift constraints therefore hold ``rst_n`` high by case
+analysis. A shift needs nothing from reset, and the tester keeps ``rst_n``
+high while it shifts.
 
-============================================  ============  ============
-Route                                         Length        Budget
-============================================  ============  ============
-Crossbar to banks 0 and 2, and back           under 80 um   half a cycle
-Crossbar to bank 1 across bank 0, and back    about 150 um  half a cycle
-Crossbar to bank 3 under the notch, and back  about 220 um  half a cycle
-Queue read register to east strip             about 300 um  one cycle
-East strip to the L2 pins                     under 20 um   420 ps
-============================================  ============  ============
+In the ``func`` mode, setup is not checked from ``scan_in`` or to
+``scan_out``, because no flop takes its scan input while ``scan_en`` is low.
+The layout's own constraints time ``scan_en``, ``scan_in`` and ``scan_out`` at
+ten cycles with the hold check kept, because their routes cross the die. At
+the functional period, the tree to 12,204 scan enables came out 390 ps late
+(top-place-2).
+
+Each route at the top has a separate wire budget. The distances below are
+taken from the placed floorplan of top-place-9, from the edge of the top logic
+region to each bank's pin band. Routed lengths are not measured yet.
+
+============================================  =====================================  ============
+Route                                         Distance in the floorplan              Budget
+============================================  =====================================  ============
+Crossbar to bank 0, and back                  pins on the region's north edge        half a cycle
+Crossbar to bank 1 across bank 0, and back    90.2 um north                          half a cycle
+Crossbar to bank 2, and back                  pins 2.0 to 76.2 um east               half a cycle
+Crossbar to bank 3 under the notch, and back  pins 168.1 to 242.3 um east            half a cycle
+Queue read register to east strip             about 360 to 380 um east               one cycle
+East strip to the L2 pins                     10.8 um of port rows                   420 ps
+============================================  =====================================  ============
 
 Flat timing across both levels, with the parasitics of all four banks, is
-checked by a script of the project and reported per route.
+reported per route. It needs the routed top and is not measured yet.
 
 Floorplan
 =========
@@ -511,92 +564,209 @@ Floorplan
 Bank
 ----
 
-The bank is a 2:1 rectangle at 54% utilization, routed on M1 to M5. All signal
-pins lie on M5 along the south long edge (at R0), in its west half. The four
-data macros sit as facing pairs along the far (north) long edge. The left
-macro of a pair is mirrored, so both pin edges face the read-merge-write logic
-between them.
+The bank is a 2:1 rectangle of 154.44 x 78.30 um. Signals are routed on M2 to
+M5, and the bank's abstract blocks M1 to M5 over the whole outline, so the top
+crosses a bank on M6 and M7 only. All 239 signal pins lie on M5 along the
+south long edge (at R0), in its west half. The five data macros stand flush
+with the north edge of the core as two facing pairs and a single macro with
+its own channel. In each pair the west macro is mirrored, so both pin edges
+face the read-merge-write logic in the 20 um channel between them.
 
-The outline follows from the area estimate at ``WAYS`` = 4. Each flop is
-counted at the scan flop's footprint (``SDFHx1``, 1.35 x 0.27 um), and the
-mean logic cell is assumed to be 0.092 um2.
+.. figure:: images/sfw_bank.png
+   :width: 100%
 
-============================  ======  ==========  ===================
-Item                          Count   Each (um2)  Area (um2)
-============================  ======  ==========  ===================
-Logic cells                   15,500  0.092       1,426
-Flops                         6,500   0.365       2,369
-Data macros                   4       280.9       1,124
-Total                                             4,919
-Core at 54%                                       9,109
-Outline ``W`` x ``H`` at 2:1                      about 135 x 67.5 um
-============================  ======  ==========  ===================
+   The routed bank of bank-route-3, drawn from the final DEF. North is up,
+   and the pins are along the west half of the south edge.
 
-The floorplan script sets the outline from the synthesized area, to be
-measured at the first synthesis. The bank has 235 signal pins. Over the 67 um
-west half of the south edge that is 0.29 um a pin, six M5 tracks.
+The floorplan script sizes the outline from the synthesized netlist. Each
+flop is counted at its scan twin's footprint, and placement is assumed to add
+3.5% of the cell area in port and repair buffers (bank-place-1). The figures
+below are those of bank-place-3, which every later bank run repeats.
+
+==========================================  ==========
+Item                                        Area (um2)
+==========================================  ==========
+Logic cells and flops                       4,588.5
+Placement growth, 3.5%                      160.6
+Tap cells                                   66.5
+Data macros, 5 x 280.9                      1,404.5
+Total                                       6,220.1
+Core at 54%                                 11,518.7
+==========================================  ==========
+
+The core takes the 2:1 shape with its height rounded up to whole rows
+(0.27 um) and its width to whole sites, which gives 152.28 x 76.14 um
+(11,594.6 um2, 53.6% used). A margin of 1.08 um on each side makes the die
+154.44 x 78.30 um. Utilization then rose to 54.1% at placement
+(bank-place-3), 57.7% after the clock tree (bank-cts-3) and 58.5% when
+routed (bank-signoff-2).
+
+The macro script centres the row of macros across the core and places them
+as follows (lower left corners).
+
+=================  ===========  ======  ======  =========
+Macro              Orientation  x (um)  y (um)  Pins face
+=================  ===========  ======  ======  =========
+``g_way[0]``       MY           26.190  43.584  east
+``g_way[1]``       R0           54.594  43.584  west
+``g_way[2]``       MY           63.072  43.584  east
+``g_way[3]``       R0           91.476  43.584  west
+``g_way[4]``       MY           99.954  43.584  east
+=================  ===========  ======  ======  =========
+
+Macros that stand back to back are kept at least two sites apart (0.118 um as
+placed). Their obstructions cover M1 to M3 whole, and a narrower sliver breaks
+the metal spacing rule where no router can mend it (bank-route-1). During
+routing, M5 is closed over each macro's pin strip, so the router reaches the
+M4 pins from outside the macro (bank-route-2). The final report removes these
+keep-outs before the DEF is written.
+
+The pins are spread from x = 2.0 to 76.22 um, 0.31 um a pin or six and a half
+M5 tracks. From west to east they run ``scan_en`` and ``scan_in``, the update
+port, ``ctl_*``, ``clk`` and ``rst_n``, the eviction port and ``scan_out``, so
+updates enter at the west end and evictions leave at the east end.
+
+The sign-off of the routed bank (bank-signoff-2) gave the figures below. Paths
+through the data macros are estimates, because the macros have a typical view
+only. It passed every check but the gate-level simulation, whose testbench
+assertions fired before reset had reached them. The RTL now arms those
+assertions only once reset has been seen, and the sign-off has not been run
+again since.
+
+==========================================  ==================================
+Figure                                      Value
+==========================================  ==================================
+Setup WNS, ``func``, SS                     +32.5 ps
+Hold WNS, ``func``, FF                      +13.1 ps
+Setup and hold WNS, ``func``, TT            +165.6 ps, +23.9 ps
+Cells, cell area without the macros         30,110, 5,328 um2
+Wire length                                 334,077 um
+Router markers, DRC markers                 0, 0 (DRC on 36 of 128 windows)
+==========================================  ==================================
+
+The worst setup path runs from the input ``evc_ready`` to the eviction word
+counter, and the worst hold paths are scan shifts between eviction data
+registers.
 
 Top
 ---
 
 The top is an L. The texture L1 data array owns the notch to the northeast,
-and no pin faces it. Two banks sit along each leg. Banks 0 and 1 are placed at
-R0 with their pins facing south. Banks 2 and 3 are placed at MX, so their pins
-face the channel under the notch. Channels between blocks are at most 12 um
-wide.
+and no pin faces it. The top logic region fills the southwest corner. Banks 0
+and 1 stand above it in the west leg at R0, with their pins facing south.
+Banks 2 and 3 stand east of it in the south leg at MX, so their pins face the
+channel under the notch. The east strip ends the south leg.
 
-The floorplan script derives all coordinates from the bank outline ``W`` x
-``H``. The values below are for the estimate of 135 x 67.5 um.
+The floorplan script (``scripts/top_floorplan.py``) derives every coordinate
+from the bank outline ``W`` x ``H`` (154.44 x 78.30 um) and the synthesized
+top. The die keeps 1.08 um (4 rows) around the core, and a channel is 12 um
+rounded down to whole rows, 11.88 um. The west leg is ``W`` + 2 x 1.296 =
+157.032 um wide. Banks start at x positions on a 0.432 um grid, common to the
+sites and the M5 tracks, so the bank's pins stay on the top's tracks in both
+orientations.
 
-==========================================  =============================  ==================
-Region                                      x (um)                         y (um)
-==========================================  =============================  ==================
-Top logic                                   0 to W+2 (0 to 137)            0 to 100
-``u_bank0`` (R0)                            1 to W+1 (1 to 136)            100 to 167.5
-Channel, bank 1 pins                        0 to W+2 (0 to 137)            167.5 to 179.5
-``u_bank1`` (R0)                            1 to W+1 (1 to 136)            179.5 to 247
-``u_bank2`` (MX)                            W+4 to 2W+4 (139 to 274)       0 to H (0 to 67.5)
-Channel between banks 2 and 3               2W+4 to 2W+16 (274 to 286)     0 to 67.5
-``u_bank3`` (MX)                            2W+16 to 3W+16 (286 to 421)    0 to 67.5
-Channel under the notch, bank 2 and 3 pins  W+2 to 3W+46 (137 to 451)      67.5 to 79.5
-East strip                                  3W+16 to 3W+46 (421 to 451)    0 to 79.5
-==========================================  =============================  ==================
+The top logic region spans the west leg inside the margins, 154.872 um, and is
+as tall as its cells need at 55% of its free area. The cells of top-synth-2,
+each flop counted at its scan twin's footprint, take 9,256.6 um2 without the
+east strip's 325.5 um2. The four memories take 4,845.5 um2 with their 2 um
+halos. In whole rows the region is then 141.48 um tall, with 17,066 um2 free
+and 55.0% of it used, taps included. Placement brought it to 58.0%
+(top-place-9), under the ceiling of 65%.
+
+In the south leg, bank 2 stands 2.16 um east of the west leg, rounded up to
+the bank grid, and bank 3 stands a channel further, 12 um rounded down to the
+grid (11.664 um). The east strip is as wide as the L2 pins need. Its 298 pins
+take 149 on each of M5 and M7 at four M5 tracks (0.192 um) a pin, plus 1 um
+at each end, 30.6 um in all. The south leg is 1.08 + ``H`` + 11.88 = 91.26 um
+tall, which must not exceed the top logic region.
+
+==========================================  ===================  ==================
+Region                                      x (um)               y (um)
+==========================================  ===================  ==================
+Top logic                                   1.08 to 159.408      1.08 to 142.56
+``u_bank0`` (R0)                            1.296 to 155.736     142.56 to 220.86
+Channel, bank 1 pins                        0 to 157.032         220.86 to 232.74
+``u_bank1`` (R0)                            1.296 to 155.736     232.74 to 311.04
+Gap west of bank 2                          157.032 to 159.408   0 to 79.38
+``u_bank2`` (MX)                            159.408 to 313.848   1.08 to 79.38
+Channel between banks 2 and 3               313.848 to 325.512   0 to 79.38
+``u_bank3`` (MX)                            325.512 to 479.952   1.08 to 79.38
+Channel under the notch, bank 2 and 3 pins  157.032 to 511.65    79.38 to 91.26
+East strip fence                            479.952 to 510.57    11.88 to 90.18
+Notch                                       157.032 to 511.65    91.26 to 312.12
+==========================================  ===================  ==================
+
+The die's bounding box is 511.65 x 312.12 um, and the L covers 81,375 um2.
+Every channel is 11.88 um wide or less (top-floorplan-1).
 
 The top logic holds the ingress, the descriptor macros, decode, the
-coalescer, the crossbar and the write-back queue. The east strip holds the L2
-output registers, the skid buffer and the port buffers.
+coalescer, the crossbar and the write-back queue. The two memory pairs do not
+fit side by side across the region (top-floorplan-1). The descriptor pair
+stands halfway up the west side, 20 um in from the edge to leave room for the
+ingress, with a 12 um channel (``u_desc_high`` MY at (21.060, 61.056),
+``u_desc_low`` R0 at (49.788, 61.056)). The queue pair keeps the southeast
+corner, where the L2 route starts, with the read register in its 20 um
+channel (``u_queue_high`` MY at (67.446, 3.120), ``u_queue_low`` R0 at
+(120.690, 3.120)).
 
-The outline's bounding box is 451 x 247 um and the L covers about
-59,000 um2. The notch spans x 137 to 451 and y 79.5 to 247.
+The east strip is fenced for the L2 output registers, the skid buffer and the
+logic that feeds only them, 893 registers and 1,207 gates in top-place-9. The
+fence stops 10.8 um short of the L2 pins, because the port buffers and their
+repeaters join no group and need rows of their own there. Soft placement
+blockages cover the four channels, which then take only repeaters and
+legalized cells. Without them the placer filled the channels with the top's
+registers, and the corner by the notch overflowed (top-place-7, top-place-8).
 
-The top logic region is 137 x 100 um. Its cells are estimated at 10,000 flops
-(3,645 um2) and 10,000 other cells (920 um2), and its macros take 3,835 um2.
-That fills 46% of the region's free area, against a ceiling of 65%, so the
-top's count can grow by about 40% after its first synthesis before the region
-must grow. The descriptor macros sit near the ingress and the queue macros
-near the region's east edge, where the L2 route starts.
+Requests, clock, reset and scan enter on the west edge of the top logic. Its
+478 pins run from y = 2.08 to 140.48 um, alternating M4 and M6, 0.579 um apart
+on each layer (12.1 M4 tracks, 9.0 M6 tracks). The chains of banks 2 and 3
+sit at the south end and those of banks 0 and 1 at the north end. The
+single-bit ports sit in the middle of the request bus, so the reset gate on
+``req_ready`` stays beside ``rst_n``, ``req_valid`` and ``req_ready``. The L2
+port leaves on the south edge of the east strip. Its 298 pins run from
+x = 480.952 to 510.65 um, alternating M5 and M7, 0.199 um apart on each layer
+(4.2 M5 tracks, 3.1 M7 tracks).
 
-Requests, clock, reset and scan enter on the west edge of the top logic. They
-are 454 pins on 100 um, 0.22 um a pin on M4 and M6. The L2 port leaves on the
-south edge of the east strip. Its 298 signal pins are split between M5 and M7,
-which gives 0.2 um a pin on each layer, about four M5 tracks and three M7
-tracks. The top routes signals up to M7. Bank 1's buses cross bank 0, and bank
-3's buses and the L2 route cross banks 2 and 3 on M6 and M7.
+The top routes signals on M2 to M7 and keeps M8 and M9 for the power mesh.
+Buses that cross a bank use M6 and M7. Bank 1's buses cross bank 0, and the
+L2 route crosses banks 2 and 3. The update and eviction buses of the four
+banks, about 103 bits each, and the 256-bit L2 route meet in the corner beside
+the notch. With the channels kept to repeaters, the global route of
+top-place-9 overflowed by 103 tracks on 94 edges, 2 tracks of them in that
+corner, so the write-back queue stays in the top logic.
 
-Four update and four eviction buses of about 103 bits each, and the 256-bit
-L2 route, meet in the corner beside the notch. If the congestion map shows that
-the corner cannot carry them, the write-back queue moves to an enlarged east
-strip and the run record gives the reason.
+==========================================  ==================================
+Figure (top-place-9)                        Value
+==========================================  ==================================
+Setup WNS and TNS, SS, ideal clocks         +25.4 ps, 0
+Global route overflow                       103 tracks
+Cells (own), area with the memories         72,893, 14,789 um2
+SLVT share                                  6.8%
+Top logic utilization                       58.0%
+==========================================  ==================================
+
+The worst placed path is the decode multiply, from ``u_decode.t2_pitch_q`` to
+the T3 partial products. Not measured yet: hold at the fast corner, the clock
+tree, the routed top, its IR drop and flat timing.
 
 Power
 =====
 
-The bank grid has M1 and M2 rails and M4 and M5 straps. The M5 straps land on
-the macros' M4 power pins, and the bank's power pins are on M5. The top grid
-has rails and M5 and M6 straps in the top logic and the east strip, the main
-mesh on M8 and M9, and stacked vias down to the banks' M5 pins. The chip grid
-feeds each rail's M9 straps every 40 um, and those points are the top's power
-sources.
+The bank grid has M1 and M2 rails and M5 straps of 0.12 um every 5.4 um. The
+rails drop to M2 straight from the M5 straps. M4 carries no core straps,
+because they would block those stacked vias. The M5 straps cross the macros'
+horizontal M4 supply pins, with vias where they meet, and they are also the
+bank's power pins (28 shapes a net).
+
+The top grid has M1 and M2 rails, M5 and M6 straps every 10.8 um over the top
+logic, the channels and the east strip, and the mesh on M8 (a strap of each
+net every 10.8 um) and M9 (every 21.6 um). Each M6 pair sits midway between
+M8 straps, so the stacked vias from M5 to M8 never meet an M6 strap of the
+other net, and an M8 strap of each net crosses every channel. The grid is
+built in two passes (top-floorplan-1). The first keeps M6 straps off the
+banks, which leaves M6 over them to the buses. The second adds stacked vias
+from the M8 straps down to the banks' M5 pins. The chip grid feeds each
+rail's M9 straps every 40 um, and those points are the top's power sources.
 
 Static IR drop is limited to 3% a rail, 18.9 mV at 0.63 V. The bank takes 1%
 (6.3 mV) and the top 2% (12.6 mV). The two shares add because a bank cell sees
@@ -608,32 +778,36 @@ from those pins to the cell.
    ======================  =========  =====  ==========
    Macro                   Each (mW)  Count  Total (mW)
    ======================  =========  =====  ==========
-   ``fakeregfile_128x64``  3          16     48
+   ``fakeregfile_128x64``  3          20     60
    ``fakeram7_128x64``     2          2      4
    ``fakeram7_64x256``     5          2      10
    ======================  =========  =====  ==========
 
-Cell power comes from the sustained workload's activity and is to be measured
-after placement.
+On the sustained workload at TT the bank takes an estimated 48.4 mW
+(bank-signoff-2). Of that, 42.6 mW is the five data macros, 27.6 mW from their
+Liberty view and 15 mW from the table above, and 5.7 mW is the cells. The
+activity comes from a simulation without cell delays, so glitch power is left
+out. The bank's static IR drop rests on that power and is an estimate too,
+0.67% on VDD (4.71 mV) and 0.82% on VSS (5.77 mV) against its 1%
+(bank-signoff-2). The top's power and IR drop are not measured yet.
 
 Size
 ====
 
-==================  ================  ================  ============  ==================  ==================
-Level               Cells (estimate)  Flops (estimate)  Cell ceiling  Cells measured      SLVT measured
-==================  ================  ================  ============  ==================  ==================
-``sfw_bank``        22,000            6,500             44,000        at first synthesis  at first synthesis
-``almond_sfw`` own  20,000            10,000            40,000        at first synthesis  at first synthesis
-==================  ================  ================  ============  ==================  ==================
+==================  ================  ================  ============  ======  ======  ====  ============
+Level               Cells (estimate)  Flops (estimate)  Cell ceiling  Cells   Flops   SLVT  Run
+==================  ================  ================  ============  ======  ======  ====  ============
+``sfw_bank``        22,000            6,500             44,000        22,353  7,505   1.4%  bank-synth-3
+``almond_sfw`` own  20,000            10,000            40,000        58,769  12,204  5.0%  top-synth-2
+==================  ================  ================  ============  ======  ======  ====  ============
 
-The unique cells come to about 42,000 and the placed design to about 108,000.
-The top's flop estimate comes from its structures: coalescer tables 3,300,
-ingress 940, assembly registers 1,020, queue metadata 2,750, crossbar and L2
-output 1,000, lane pipeline 1,000. The logic around them may take the top
-above 20,000 cells. Its estimate is corrected to what its function needs at
-the first synthesis, never padded or cut.
+The measured columns come from synthesis. The routed bank has 30,110 cells
+(bank-signoff-2), and the placed top 72,893 of its own before its clock tree
+(top-place-9). The unique cells therefore come to 81,122 after synthesis, and
+the design as far as it is built, four routed banks and the placed top, to
+193,333.
 
-``WAYS`` moves the bank's size the most. At the first synthesis it is set
+``WAYS`` moves the bank's size the most. At the first synthesis it was set
 within 3 to 6 to bring the bank nearest 22,000 cells, and the macro count
 (``4 * WAYS + 4``) follows. Capacity follows ``WAYS`` but the rate does not.
 
@@ -645,15 +819,33 @@ within 3 to 6 to bring the bank nearest 22,000 cells, and the macro count
 5          22,273          7,505  379          5
 =========  ==============  =====  ===========  =======
 
-The counts come from the first synthesis of the bank at each way count, at
-the SS corner with registers kept (runs/ holds the record). ``WAYS`` = 5 lands
-nearest 22,000 cells, so the bank has five data macros and the design 24
-macros in all. The top's own logic synthesized to about 60,000 cells and
-12,200 flops, three times its first estimate: the coalescer's compare and
-merge of 8 lanes against 16 open words takes about half of it, and every flop
-of the kit has only an inverted output, so most flops bring an inverter.
-SLVT cells are at most 28% of each level's cells. The cell ceilings are the
-sign-off limits, twice the estimates.
+The counts come from the sizing runs, which synthesized the bank at each way
+count at the SS corner with registers kept (``runs/sizing.rst``). ``WAYS`` = 5
+lands nearest 22,000 cells, so the bank has five data macros and the design
+24 macros in all.
+
+The top's own logic is about three times its first estimate. The coalescer's
+compare and merge of 8 lanes against 16 open words takes about 45% of its
+gates (top-synth-1), and every flop of the kit has only an inverted output, so
+most flops bring an inverter. Its flops by unit are listed below
+(top-synth-2).
+
+==========================================================  =====
+Unit                                                        Flops
+==========================================================  =====
+``sfw_wbq`` (assembly registers, queue metadata)            4,445
+``sfw_coalesce``                                            3,986
+``sfw_l2_out`` (read register, output register, skid)       1,193
+``sfw_ingress``                                             891
+``sfw_decode``                                              882
+``sfw_xbar``                                                432
+``sfw_desc_table``                                          369
+Reset stages and bank status                                6
+==========================================================  =====
+
+The top is over its cell ceiling of 40,000, and that is open. SLVT cells are
+at most 28% of each level's cells. The cell ceilings are the sign-off limits,
+twice the estimates.
 
 ECO
 ===
