@@ -41,15 +41,15 @@ xcheck:
 
 # Check function: bench and mutants at both levels
 ci-function:
-	signoff run signoff/sfw_bank.toml --only lock,design,bench,mutants --out build/signoff/ci-sfw_bank
-	signoff run signoff/almond_sfw.toml --only lock,design,bench,mutants --out build/signoff/ci-almond_sfw
+	signoff run signoff/sfw_bank.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-sfw_bank
+	signoff run signoff/almond_sfw.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-almond_sfw
 
 # Place the bank and prove its netlist equal to the RTL
 ci-flow: place-bank equiv-bank check-floorplan-bank
 
 # Hold the constraints of both levels to the limits
 ci-early: place-bank synth-top
-	signoff run signoff/sfw_bank.toml --early $(BANK_PLACED_DEF) --out build/signoff/early-sfw_bank
-	signoff run signoff/almond_sfw.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/early-almond_sfw
+	signoff run signoff/sfw_bank.toml --early $(BANK_PLACED_DEF) -j 4 --out build/signoff/early-sfw_bank
+	signoff run signoff/almond_sfw.toml --early $(TOP_SYNTH_NETLIST) -j 4 --out build/signoff/early-almond_sfw
 
 ci: lint ci-function ci-flow ci-early
