@@ -3,4 +3,4 @@
 lint_off -rule UNUSEDPARAM -file "*/sfw_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/sfw_pkg.sv" -match "*'line'*"
 // The assertion arming flags start cleared so that a random start cannot arm them
-lint_off -rule PROCASSINIT -match "*checks_armed*"
+lint_off -rule PROCASSINIT -file "*" -match "*checks_armed*"
