@@ -16,7 +16,7 @@ include scripts/signoff.mk
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/almond_sfw.json"))["files"]))')
 MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: help lint xcheck ci ci-function ci-flow ci-early signoff
+.PHONY: help lint xcheck ci ci-function ci-function-bank ci-function-top ci-flow ci-early signoff
 
 help:
 	@echo "make lint      lint the RTL"
@@ -40,9 +40,13 @@ xcheck:
 	@grep '^xcheck:' $(XCHECK_BUILD)/xcheck.log
 
 # Check function: bench and mutants at both levels
-ci-function:
+ci-function-bank:
 	signoff run signoff/sfw_bank.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-sfw_bank
+
+ci-function-top:
 	signoff run signoff/almond_sfw.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-almond_sfw
+
+ci-function: ci-function-bank ci-function-top
 
 # Place the bank and prove its netlist equal to the RTL
 ci-flow: place-bank equiv-bank check-floorplan-bank
@@ -52,4 +56,7 @@ ci-early: place-bank synth-top
 	signoff run signoff/sfw_bank.toml --early $(BANK_PLACED_DEF) -j 4 --out build/signoff/early-sfw_bank
 	signoff run signoff/almond_sfw.toml --early $(TOP_SYNTH_NETLIST) -j 4 --out build/signoff/early-almond_sfw
 
-ci: lint ci-function ci-flow ci-early
+# Run the function checks beside the flow, then the early checks
+ci: lint
+	$(MAKE) -j 3 --no-print-directory ci-function-bank ci-function-top ci-flow
+	$(MAKE) --no-print-directory ci-early
