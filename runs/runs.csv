@@ -27,3 +27,4 @@ top-place-8,almond_sfw,placement,-409.2,-44031.4,,,,15220,76443
 top-place-9,almond_sfw,placement,25.4,0,,,,14789,72897
 bank-signoff-1,sfw_bank,sign-off,32.5,0,13.1,,0,6732,30110
 bank-signoff-2,sfw_bank,sign-off,32.5,0,13.1,,0,6732,30110
+bank-signoff-3,sfw_bank,sign-off,32.5,0,13.1,,0,6732,30110
