@@ -23,7 +23,7 @@ help:
 	@echo "make bench     run the testbench on the RTL"
 	@echo "make model     run the protocol model check (outside CI)"
 	@echo "make ci        what CI runs on every landing"
-	@echo "make signoff   rebuild every level to GDS and run the sign-off"
+	@echo "make signoff   rebuild every level to GDS and run the sign-off and own checks"
 
 # Lint the RTL
 lint:
@@ -60,3 +60,11 @@ ci-early: place-bank synth-top
 ci: lint
 	$(MAKE) -j 3 --no-print-directory ci-function-bank ci-function-top ci-flow
 	$(MAKE) --no-print-directory ci-early
+
+# Rebuild every level to GDS and sign it off
+# The command's verdict is OPEN (exit 0) while every miss is listed in
+# signoff/pending, so the own checks still run after it.
+signoff: gds-bank views-bank gds-top
+	signoff run signoff/sfw_bank.toml -j 8 --out build/signoff/sfw_bank
+	signoff run signoff/almond_sfw.toml -j 8 --out build/signoff/almond_sfw
+	$(MAKE) --no-print-directory xcheck scan-sim-bank scan-sim-top flat-timing target-checks
