@@ -42,13 +42,19 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/almond_sfw/base
 TOP_REPORTS = $(TOP_BUILD)/reports
 
 # The open flow for the top
+# The platform sets its own lists of excluded cells and fillers, so both go on
+# the command line. The fillers leave out the decap cells, whose M1 shapes
+# would break spacing to wires that are already routed.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+TOP_FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+TOP_BANK_GDS = $(BANK_BUILD)/final/sfw_bank.gds
 TOP_FLOW = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TOP_FLOORPLAN=$(TOP_FLOORPLAN) \
-  TOP_BANK_VIEWS=$(TOP_BANK_VIEWS) NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  $(call pnr_vars,$(TOP_SYNTH_NETLIST))
+  TOP_BANK_VIEWS=$(TOP_BANK_VIEWS) TOP_BANK_GDS=$(TOP_BANK_GDS) NUM_CORES=8 \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' FILL_CELLS='$(TOP_FILL_CELLS)' $(call pnr_vars,$(TOP_SYNTH_NETLIST))
 
-.PHONY: top-bank-views synth-top floorplan-top place-top check-floorplan-top early-top
+.PHONY: top-bank-views synth-top floorplan-top place-top check-floorplan-top early-top \
+  cts-top grt-top route-top gds-top picture-top
 
 # Provisional bank views, one corner a session
 # They are written only when missing, or when asked for by top-bank-views. The
@@ -121,12 +127,19 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@echo "floorplan-top: outline, pins, banks, memories, regions, scan flops and grid"
 	$(TOP_FLOW) do-yosys do-1_synth do-floorplan
 
-# Report one stage in one mode: stage, database, mode
+# Report one stage in one mode: stage, database, mode, and for a built tree
+# the wires timed (placement, global_routing or extracted). Without a tree
+# the slow corner alone is timed, on wires estimated from the placement.
 define top_report
 	@echo "$(1)-top: $(3) mode"
 	@TOP_REPORT_ODB=$(2) TOP_REPORT_MODE=$(3) TOP_REPORT_SDC=$(PROJECT_DIR)/constraints/almond_sfw.$(3).sdc \
 	  TOP_REPORT_DIR=$(TOP_REPORTS)/$(1) TOP_REPORT_STAGE=$(1) TOP_REPORT_PLATFORM=$(ASAP7) \
 	  TOP_REPORT_LIBS="$(call corner_libs,SS) $(TOP_MACRO_LIBS) $(TOP_BANK_LIB_SLOW)" \
+	  $(if $(4),TOP_REPORT_FAST_LIBS="$(call corner_libs,FF) $(TOP_MACRO_LIBS) $(TOP_BANK_LIB_FAST)" \
+	  TOP_REPORT_PARASITICS=$(4) TOP_REPORT_RCX=$(ASAP7)/rcx_patterns.rules \
+	  TOP_REPORT_BANK_VIEW_SLOW=$(TOP_BANK_LIB_SLOW) TOP_REPORT_BANK_VIEW_FAST=$(TOP_BANK_LIB_FAST) \
+	  TOP_REPORT_CONGESTION=$(TOP_WORK)/reports/asap7/almond_sfw/base/congestion_post_recover_power.rpt \
+	  TOP_REPORT_DRC=$(TOP_WORK)/reports/asap7/almond_sfw/base/5_route_drc.rpt) \
 	  timeout $(STAGE_TIMEOUT) $(PNR_EXE) -exit -threads 8 $(TOP_HOOKS)/top_report.tcl > $(TOP_REPORTS)/$(1)/$(3).log 2>&1
 endef
 
@@ -186,3 +199,94 @@ check-floorplan-top: $(TOP_REPORTS)/place/verdict
 # Constraints and taps of the placed top, as sign-off reads them
 early-top: $(TOP_REPORTS)/place/verdict
 	cd $(PROJECT_DIR) && signoff run signoff/almond_sfw.toml --early $(TOP_REPORTS)/place/almond_sfw.def
+
+# Clock tree and repair
+cts-top: $(TOP_REPORTS)/cts/verdict
+
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
+	@$(STAMP) $@ $(TOP_STAMPS)/place $(addprefix $(TOP_HOOKS)/,top_cts_prepare.tcl top_cts_repair.tcl) \
+	  --config $(TOP_CONFIG):Clock\ tree
+
+# The tree step reads 3_place.odb, which the open flow copies from the
+# placement before its timing repair. The repaired database takes its place
+# with its time kept, so that make does not run that repair again.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	@echo "cts-top: clock tree, memory clocks and repair"
+	cp -p $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) do-cts
+
+$(TOP_REPORTS)/cts/verdict: $(TOP_RESULTS)/4_cts.odb $(TOP_HOOKS)/top_report.tcl $(PROJECT_DIR)/scripts/stage_verdict.py
+	rm -rf $(TOP_REPORTS)/cts && mkdir -p $(TOP_REPORTS)/cts
+	$(call top_report,cts,$(TOP_RESULTS)/4_cts.odb,func,placement)
+	$(call top_report,cts,$(TOP_RESULTS)/4_cts.odb,shift,placement)
+	$(PYTHON) $(PROJECT_DIR)/scripts/stage_verdict.py $(TOP_REPORTS)/cts func shift --unmatched '$(PNR_UNMATCHED)'
+	@echo pass > $@
+
+# Global route and repair on its wires
+grt-top: $(TOP_REPORTS)/grt/verdict
+
+$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TOP_STAMPS)/cts
+
+# The congestion reports of an earlier run go first, so that the report
+# below never reads a stale one.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
+	@echo "grt-top: global route and repair on M2 to M7"
+	rm -f $(TOP_WORK)/reports/asap7/almond_sfw/base/congestion*.rpt
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_REPORTS)/grt/verdict: $(TOP_RESULTS)/5_1_grt.odb $(TOP_HOOKS)/top_report.tcl $(PROJECT_DIR)/scripts/stage_verdict.py
+	rm -rf $(TOP_REPORTS)/grt && mkdir -p $(TOP_REPORTS)/grt
+	$(call top_report,grt,$(TOP_RESULTS)/5_1_grt.odb,func,global_routing)
+	$(call top_report,grt,$(TOP_RESULTS)/5_1_grt.odb,shift,global_routing)
+	$(PYTHON) $(PROJECT_DIR)/scripts/stage_verdict.py $(TOP_REPORTS)/grt func shift --unmatched '$(PNR_UNMATCHED)'
+	@echo pass > $@
+
+# Detailed route and fillers
+route-top: $(TOP_REPORTS)/cts/verdict $(TOP_REPORTS)/grt/verdict $(TOP_REPORTS)/route/verdict
+
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TOP_STAMPS)/grt --value "$(TOP_FILL_CELLS)"
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
+	@echo "route-top: detailed route and fillers"
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_REPORTS)/route/verdict: $(TOP_RESULTS)/5_route.odb $(TOP_HOOKS)/top_report.tcl $(PROJECT_DIR)/scripts/stage_verdict.py
+	rm -rf $(TOP_REPORTS)/route && mkdir -p $(TOP_REPORTS)/route
+	$(call top_report,route,$(TOP_RESULTS)/5_route.odb,func,extracted)
+	$(call top_report,route,$(TOP_RESULTS)/5_route.odb,shift,extracted)
+	$(PYTHON) $(PROJECT_DIR)/scripts/stage_verdict.py $(TOP_REPORTS)/route func shift --unmatched '$(PNR_UNMATCHED)'
+	@echo pass > $@
+
+# Final database, netlist, parasitics and GDS with the banks merged
+# The memories have no GDS in the kit, so they stay empty cells
+# (GDS_ALLOW_EMPTY). The bank's GDS is no make prerequisite, so that the top
+# never starts the bank's flow. A missing one stops the stamp instead.
+TOP_FINAL = $(TOP_BUILD)/final
+gds-top: $(TOP_REPORTS)/route/verdict $(TOP_FINAL)/almond_sfw.gds
+
+$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOP_STAMPS)/route $(TOP_BANK_GDS) $(TOP_HOOKS)/top_final_prepare.tcl --config $(TOP_CONFIG):Final
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
+	@echo "gds-top: final database, extraction and GDS"
+	$(TOP_FLOW) do-finish do-gds
+
+$(TOP_FINAL)/almond_sfw.gds: $(TOP_RESULTS)/6_final.gds
+	rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/almond_sfw.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/almond_sfw.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/almond_sfw.spef
+	cp $< $@
+	@echo "gds-top: wrote $(TOP_FINAL)"
+
+# Picture of the routed top for the documents
+picture-top: $(TOP_FINAL)/almond_sfw.png
+
+$(TOP_FINAL)/almond_sfw.png: $(TOP_FINAL)/almond_sfw.gds $(TOP_HOOKS)/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(TOP_FINAL)/almond_sfw.def TOP_PICTURE=$@ TOP_PICTURE_RESOLUTION=0.64 \
+	  TOP_PICTURE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(BANK_LEFS) $(TOP_MACRO_LEFS) $(TOP_BANK_LEF)" \
+	  timeout 600 openroad -no_init -exit $(TOP_HOOKS)/top_picture.tcl > $(TOP_FINAL)/picture.log 2>&1
+	test -s $@
+	@echo "picture-top: wrote $@ (copy it to doc/images to publish it)"

@@ -28,3 +28,14 @@ top-place-9,almond_sfw,placement,25.4,0,,,,14789,72897
 bank-signoff-1,sfw_bank,sign-off,32.5,0,13.1,,0,6732,30110
 bank-signoff-2,sfw_bank,sign-off,32.5,0,13.1,,0,6732,30110
 bank-signoff-3,sfw_bank,sign-off,32.5,0,13.1,,0,6732,30110
+top-cts-1,almond_sfw,clock tree,-32.3,-44.7,-26.9,,,15503,81070
+top-cts-2,almond_sfw,clock tree,-45.1,-45.1,-32.8,,,15450,79969
+top-cts-3,almond_sfw,clock tree,,,,,,,
+top-grt-1,almond_sfw,global route,-39.8,-84.5,-32.0,299,,17559,104939
+top-route-1,almond_sfw,detailed route,-28.7,-28.7,-24.2,299,0,17559,104939
+top-cts-4,almond_sfw,clock tree,-34.4,-264.5,-26.9,,,15548,81579
+top-grt-2,almond_sfw,global route,-42.9,-111.1,-32.4,307,,17539,104709
+top-route-2,almond_sfw,detailed route,-32.2,-32.2,-26.1,307,0,17539,104709
+top-cts-5,almond_sfw,clock tree,-34.5,-34.5,-26.8,,,15494,80865
+top-grt-3,almond_sfw,global route,-43.3,-49.2,-33.6,413,,17470,103541
+top-route-3,almond_sfw,detailed route,-31.4,-31.4,-26.0,413,0,17470,103541

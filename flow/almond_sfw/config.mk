@@ -45,10 +45,28 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/top_dont_use.tcl
 
+# Clock tree
+# The banks are balanced by the latency in their timing view, and the
+# memories join the register tree after it is built. The tree builder is
+# left free to spend skew on the data paths: a bound on skew or a tree built
+# without timing came out deeper, with more skew and slower edges. Clock
+# gates of port registers that arrive more than TOP_PORT_SKEW_LIMIT (ps)
+# after the mean are then hung one level higher.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export TOP_PORT_SKEW_LIMIT = 45
+
 # Routing
 # Signals stay on M2 to M7. M8 and M9 carry the power mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final
+# The banks' GDS is merged into the top's.
+export ADDITIONAL_GDS = $(TOP_BANK_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_prepare.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

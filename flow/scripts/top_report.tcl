@@ -4,15 +4,51 @@ set reports $::env(TOP_REPORT_DIR)
 set mode $::env(TOP_REPORT_MODE)
 set stage $::env(TOP_REPORT_STAGE)
 file mkdir $reports
-foreach lib $::env(TOP_REPORT_LIBS) { read_liberty $lib }
+
+# Load one corner before the tree, both once it is built
+# Placement is judged at the slow corner with ideal clocks. With a tree the
+# slow corner gives setup and the fast corner hold.
+set tree [expr {[info exists ::env(TOP_REPORT_FAST_LIBS)]}]
+if {$tree} {
+  define_corners slow fast
+  foreach lib $::env(TOP_REPORT_LIBS) { read_liberty -corner slow $lib }
+  foreach lib $::env(TOP_REPORT_FAST_LIBS) { read_liberty -corner fast $lib }
+  set corners {slow fast}
+} else {
+  foreach lib $::env(TOP_REPORT_LIBS) { read_liberty $lib }
+  set corners {}
+}
 read_db $::env(TOP_REPORT_ODB)
 set checks [open $reports/$mode.checks w]
-puts "top_report: $stage, $mode mode, slow corner"
+puts "top_report: $stage, $mode mode, [expr {$tree ? {slow and fast corners} : {slow corner}}]"
 
 # Read the mode's constraints as sign-off does
+if {$tree} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(TOP_REPORT_SDC)
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(TOP_REPORT_PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+
+# Estimate or extract the wires
+# Extraction has one set of rules on this kit, so the SPEF is read once for
+# each corner to annotate both.
+set parasitics [expr {$tree ? $::env(TOP_REPORT_PARASITICS) : "placement"}]
+switch $parasitics {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  extracted {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(TOP_REPORT_RCX)
+    write_spef $reports/$mode.spef
+    foreach corner $corners {
+      read_spef -corner $corner $reports/$mode.spef
+    }
+  }
+  default { utl::error FLW 995 "Unknown parasitics $parasitics." }
+}
 
 # Report the timing
 report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 1 > $reports/$mode.setup.rpt
@@ -21,6 +57,71 @@ report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $rep
 puts $checks [format "figure setup_wns_ps %.1f" [worst_slack -max]]
 puts $checks [format "figure setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $checks [format "figure hold_wns_ps %.1f" [worst_slack -min]]
+foreach corner $corners {
+  puts $checks [format "figure setup_wns_%s_ps %.1f" $corner [worst_slack -max -corner $corner]]
+  puts $checks [format "figure setup_tns_%s_ps %.1f" $corner [total_negative_slack -max -corner $corner]]
+  puts $checks [format "figure hold_wns_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
+  puts $checks [format "figure hold_tns_%s_ps %.1f" $corner [total_negative_slack -min -corner $corner]]
+}
+
+# Report the clock tree
+# The latency of a register is the mean of its early and late arrival, and
+# the memories count among the registers. A
+# bank's registers are reached through its own tree, whose latency comes from
+# its timing view of the same corner (the mean of the shortest and longest
+# tree path at the sharpest slew).
+proc view_tree_latency {lib} {
+  set text [read [set file [open $lib]]][close $file]
+  set total 0.0
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type;" $text]
+    if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)} $text -> value]} {
+      utl::error FLW 996 "$lib has no $type on the clock pin."
+    }
+    set total [expr {$total + $value}]
+  }
+  expr {$total / 2.0}
+}
+proc pin_latency {corner pin} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 997 "No rising clock arrival at [get_full_name $pin] at the $corner corner."
+  }
+  expr {($early + $late) / 2.0}
+}
+if {$tree && $mode eq "func"} {
+  source /opt/signoff/sdc.tcl
+  set sinks [::clock_arrival::sinks clk]
+  set views [dict create slow $::env(TOP_REPORT_BANK_VIEW_SLOW) fast $::env(TOP_REPORT_BANK_VIEW_FAST)]
+  set tree_report [open $reports/clock_tree.rpt w]
+  foreach corner $corners {
+    set latencies [dict values [dict get $sinks $corner]]
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    puts $checks [format "figure clock_latency_%s_ps %.1f" $corner $mean]
+    puts $checks [format "figure clock_skew_%s_ps %.1f" $corner [expr {$high - $low}]]
+    puts $tree_report [format "%s corner: %d register and memory clock pins, latency %.1f to %.1f ps, mean %.1f ps" \
+      $corner [llength $latencies] $low $high $mean]
+    set inside [view_tree_latency [dict get $views $corner]]
+    set worst 0
+    foreach bank [get_cells u_bank*] {
+      set name [get_full_name $bank]
+      set arrival [pin_latency $corner [get_pins $name/clk]]
+      set offset [expr {$arrival + $inside - $mean}]
+      if {abs($offset) > abs($worst)} { set worst $offset }
+      puts $tree_report [format "  %s clk at %.1f ps, its registers at %.1f ps (%+.1f ps from the top's mean)" \
+        $name $arrival [expr {$arrival + $inside}] $offset]
+    }
+    foreach memory [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"] {
+      set name [get_full_name $memory]
+      set arrival [pin_latency $corner [get_pins $name/clk]]
+      puts $tree_report [format "  %s clk at %.1f ps (%+.1f ps from the top's mean)" $name $arrival [expr {$arrival - $mean}]]
+    }
+    puts $checks [format "figure bank_offset_%s_ps %.1f" $corner $worst]
+  }
+  close $tree_report
+}
 
 # Report the worst slack of each route
 # Bank pins are the ends of the top's routes to and from the banks.
@@ -111,6 +212,67 @@ if {$stage ne "floorplan"} {
   }
 }
 
+# Report the global route's overflow
+# The last congestion report of the stage, written after its final incremental
+# route, lists each gcell edge over the adjusted capacity with its excess.
+if {$parasitics eq "global_routing"} {
+  set report $::env(TOP_REPORT_CONGESTION)
+  if {![file exists $report]} {
+    puts $checks "FAIL overflow: $report is missing"
+  } else {
+    set overflow 0
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {congestion:(\d+)} $line -> tracks]} { incr overflow $tracks }
+    }
+    close $file
+    puts $checks "figure grt_overflow_tracks $overflow"
+  }
+}
+
+# Check the routed wires
+# The router's own markers are counted from its last report, since a fresh
+# check of the whole die repeats most of its last iteration.
+set block [ord::get_db_block]
+if {$parasitics eq "extracted"} {
+  set markers 0
+  set file [open $::env(TOP_REPORT_DRC)]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} { incr markers }
+  }
+  close $file
+  puts $checks "figure router_markers $markers"
+  if {$markers} {
+    puts $checks "FAIL routing: $markers markers left by the router (see $::env(TOP_REPORT_DRC))"
+  } else {
+    puts $checks "pass routing: no markers left by the router"
+  }
+  set length 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { set length [expr {$length + [$wire getLength]}] }
+  }
+  puts $checks [format "figure wire_length_um %.0f" [expr {$length / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Report the area
+# Cells and area count the top's own cells and memories, and leave out the
+# banks, taps and fillers.
+if {$tree} {
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name eq "sfw_bank" || [string match TAPCELL* $name] || [string match FILLER* $name]} continue
+    set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / $dbu / $dbu}]
+    incr cells
+  }
+  puts $checks "figure cells $cells"
+  puts $checks [format "figure area_um2 %.0f" $area]
+}
+
 # Write the layout for the floorplan check, the picture and sign-off
 if {$mode eq "func"} {
   write_def $reports/almond_sfw.def
@@ -119,7 +281,7 @@ if {$mode eq "func"} {
 # Estimate the routing congestion
 # Global routing of the placed design, before the clock tree, shows whether
 # the corner by the notch can carry the buses.
-if {$mode eq "func" && $stage ne "floorplan"} {
+if {$mode eq "func" && $stage eq "place"} {
   set_global_routing_layer_adjustment M2-M7 0.25
   set_routing_layers -signal M2-M7
   global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose

@@ -1,0 +1,134 @@
+# Top timing repair after the clock tree
+
+set block [ord::get_db_block]
+
+# Find the leaf nets of the ungated register tree
+# The walk follows buffers and inverters from clk and stops at clock gates,
+# so that a memory is never hung behind a gate. Only leaves of even
+# inversion count, so that the memories keep the rising edge.
+set nets [list [list [[$block findBTerm clk] getNet] 0]]
+set leaves {}
+while {[llength $nets]} {
+  lassign [lindex $nets 0] net inverted
+  set nets [lrange $nets 1 end]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {![$load isInputSignal] || [$master isBlock] || [$master isSequential]} continue
+    if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} continue
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL"} continue
+    set parity [expr {$inverted ^ [string match *INV* [$master getName]]}]
+    lappend nets [list $output $parity]
+    if {$parity} continue
+    foreach sink [$output getITerms] {
+      set sink_master [[$sink getInst] getMaster]
+      if {[$sink_master isSequential] && [[$sink getMTerm] getName] eq "CLK"} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+}
+if {![llength $leaves]} {
+  utl::error FLW 983 "The clock tree has no ungated leaf to hang the memories on."
+}
+puts "top_cts_repair: [llength $leaves] ungated leaf buffers"
+
+# Hang each memory on the leaf net nearest its clock pin
+foreach inst $::top_memory_clock_pins {
+  set pin [$inst findITerm clk]
+  set point [$pin getAvgXY]
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xMin] - [lindex $point 1]) + abs([$box yMin] - [lindex $point 2])}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set leaf_net [[$best getFirstOutput] getNet]
+  $pin connect $leaf_net
+  puts [format "top_cts_repair: %s clock on %s, driver %.1f um away" [$inst getName] [$leaf_net getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Re-read the constraints against the built tree
+# Port delays count from the mean arrival at the registers once the tree is
+# built, so the constraints are read again here.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Find the port registers clocked late
+# The port budgets hold only for registers near the mean arrival. The tree
+# builder leaves the clock gates of the east strip and the ingress on slow
+# leaves, so their registers come out up to 70 ps late.
+set arrivals [::clock_arrival::sinks clk]
+set late {}
+dict for {corner pins} $arrivals {
+  set mean [::clock_arrival::mean $pins]
+  dict for {pin latency} $pins {
+    if {$latency - $mean > $::env(TOP_PORT_SKEW_LIMIT)} {
+      dict set late [get_full_name [$pin instance]] 1
+    }
+  }
+}
+set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set port_registers [lsort -unique [lmap cell $port_cells { get_full_name $cell }]]
+
+# Hang their clock gates one level higher
+# Each gate takes its clock from the input of the buffer that fed it, which
+# saves that buffer's delay for every register behind the gate.
+set gates {}
+set ungated 0
+foreach name $port_registers {
+  if {![dict exists $late $name]} continue
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  set gate ""
+  while {$net ne "NULL" && $gate eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gate $inst
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  if {$gate eq ""} {
+    incr ungated
+  } else {
+    dict set gates [$gate getName] $gate
+  }
+}
+dict for {name gate} $gates {
+  set clock_pin [$gate findITerm CLK]
+  set feed [[[$clock_pin getNet] getFirstOutput] getInst]
+  set upper [[$feed findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  puts "top_cts_repair: clock gate $name moved from [$feed getName] to [$upper getName]"
+}
+puts "top_cts_repair: [dict size $late] registers late, [dict size $gates] clock gates moved, $ungated late port registers without a gate"
+
+# Re-read the constraints against the changed tree
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
