@@ -54,5 +54,14 @@ The final report warns that 14.3% of the supply pin metal of ``u_bank0`` is
 joined by no wire or via of the top's grid, for VDD and VSS alike. The stacked
 vias from the M8 straps reach the other pin shapes.
 
+The route report was run once more on the routed database of top-route-3
+with a marker list of one short (``tests/cases/almond_sfw_router_markers.rpt``)
+in place of the router's own, and failed as it should:
+
+::
+
+   FAIL routing: 1 markers left by the router (see tests/cases/almond_sfw_router_markers.rpt)
+   stage_verdict: FAIL (1 failures)
+
 Not checked by the flow: scan shifting on the routed netlist, and timing flat
 across the banks.
