@@ -39,3 +39,7 @@ top-route-2,almond_sfw,detailed route,-32.2,-32.2,-26.1,307,0,17539,104709
 top-cts-5,almond_sfw,clock tree,-34.5,-34.5,-26.8,,,15494,80865
 top-grt-3,almond_sfw,global route,-43.3,-49.2,-33.6,413,,17470,103541
 top-route-3,almond_sfw,detailed route,-31.4,-31.4,-26.0,413,0,17470,103541
+top-signoff-1,almond_sfw,sign-off,16.2,0,5.4,,507,17470,103541
+top-cts-6,almond_sfw,clock tree,-28.4,-28.4,-23.1,,,15458,80544
+top-grt-4,almond_sfw,global route,-37.0,-49.6,-27.7,291,,17525,104383
+top-route-4,almond_sfw,detailed route,-26.5,-26.5,-21.9,291,0,17525,104383

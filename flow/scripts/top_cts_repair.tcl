@@ -35,7 +35,12 @@ if {![llength $leaves]} {
 }
 puts "top_cts_repair: [llength $leaves] ungated leaf buffers"
 
-# Hang each memory on the leaf net nearest its clock pin
+# Hang each memory on a copy of the leaf buffer nearest its clock pin
+# The copy is fed by the same net as that leaf, so the memory is clocked with
+# the registers around it. A memory's clock pin loads as much as 50 register
+# clock pins, and on a shared leaf it slowed the edges of that leaf's
+# registers past the clock slew limit.
+set dbu [$block getDbUnitsPerMicron]
 foreach inst $::top_memory_clock_pins {
   set pin [$inst findITerm clk]
   set point [$pin getAvgXY]
@@ -49,10 +54,17 @@ foreach inst $::top_memory_clock_pins {
       set best_distance $distance
     }
   }
-  set leaf_net [[$best getFirstOutput] getNet]
-  $pin connect $leaf_net
-  puts [format "top_cts_repair: %s clock on %s, driver %.1f um away" [$inst getName] [$leaf_net getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set feed [[$best findITerm A] getNet]
+  $pin connect $feed
+
+  # Place the copy in the channel beside the pin edge
+  set macro [$inst getBBox]
+  set side [expr {[lindex $point 1] - [$macro xMin] < [$macro xMax] - [lindex $point 1] ? -2.0 : 2.0}]
+  set location [list [expr {[lindex $point 1] / double($dbu) + $side}] [expr {[lindex $point 2] / double($dbu)}]]
+  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins [$inst getName]/clk] \
+    -location $location -buffer_name clkmemory -net_name clkmemory
+  puts [format "top_cts_repair: %s clocked by a copy of %s, %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
 
 # Re-read the constraints against the built tree
