@@ -41,6 +41,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# Request bits that the design ignores
+[[allow]]
+what = "unread_input"
+names = ["req_data[148]", "req_data[149]", "req_data[150]", "req_data[151]", "req_data[185]", "req_data[186]", "req_data[187]", "req_data[188]", "req_data[222]", "req_data[223]", "req_data[224]", "req_data[225]", "req_data[259]", "req_data[260]", "req_data[261]", "req_data[262]", "req_data[296]"]
+reason = "the mip is taken from lod[7:4], so the fraction lod[3:0] of each lane is ignored, and header bit 296 is reserved (Almond-SFW interface specification, Request port and Updates); lanes 0 to 3 share their bits with the descriptor of a descriptor write, so only the fractions of lanes 4 to 7 go unread"
+
+# Bank chains in the functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+reason = "the bank chains run from these ports straight to the banks' scan inputs, which reach only the scan multiplexers of the banks' flops; in the functional mode scan_en holds every multiplexer on its functional input, and the scan inputs change only while the tester shifts in the shift mode"
+
 [power]
 workload = "test=workload"
 
