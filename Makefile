@@ -41,10 +41,10 @@ xcheck:
 
 # Check function: bench and mutants at both levels
 ci-function-bank:
-	signoff run signoff/sfw_bank.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-sfw_bank
+	signoff run signoff/sfw_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-sfw_bank
 
 ci-function-top:
-	signoff run signoff/almond_sfw.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-almond_sfw
+	signoff run signoff/almond_sfw.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-almond_sfw
 
 ci-function: ci-function-bank ci-function-top
 
