@@ -5,7 +5,7 @@ Design review record
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row gives a case that failed, the fix
 now in the Almond-SFW design specification, and the bench run or flow run
-that covers it. Five rows come from a second reading of the revised plan,
+that covers it. Six rows come from a second reading of the revised plan,
 and the last row from the protocol model check. No requirement was eased.
 Later work that changes the architecture is reviewed the same way and added
 here.
@@ -113,6 +113,18 @@ here.
      - After reset, wave beats are dropped until a beat 0. Configuration
        packets are still processed.
      - reset
+   * - A one-cycle reset pulse in traffic. If ``req_ready`` were the ready
+       flop gated by the pin alone, it would rise again in the cycle after
+       the pulse, while the reset stages still clear the logic behind the
+       port, and the beats taken then would be lost.
+     - high
+     - None needed: ``req_ready`` is the ready flop ANDed with the pin and
+       with both reset stages, and the ready flop rises only after the banks
+       report ``ctl_ready`` after their tag sweep. Two probes of the reset run
+       on altered copies of the RTL, one without the stage terms and one
+       without the pin, failed it ("req_ready high in cycle 1 after reset"
+       and "req_ready is not low while rst_n is low").
+     - reset (one-cycle pulse in traffic)
    * - Two eviction entries wait for one row (protocol model, bank pipeline).
        With three ways or fewer, a way becomes the oldest again within three
        updates, so a new victim of that way is allocated while the previous
