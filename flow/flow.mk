@@ -72,11 +72,13 @@ $(BANK_SYNTH): $(BANK_STAMPS)/synth
 # Floorplan, macros, pins, scan swap and power grid
 floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
 
-# Placement adds port and repair buffers of about 3.5% of the cell area, which
-# the outline leaves room for so that the placed bank lands on 54%.
+# Placement adds port and repair buffers of about 3.5% of the cell area, and the
+# clock tree and hold repair (mostly on scan paths) about 11% of the placed cell
+# area (bank-signoff-3: 4,802 um2 of cells placed, 5,312 routed). The outline
+# leaves room for both, so that the routed bank lands on 54%.
 $(BANK_OUTLINE): $(BANK_SYNTH) $(PROJECT_DIR)/scripts/bank_outline.py $(PROJECT_DIR)/flow/flow.mk
 	$(PYTHON) $(PROJECT_DIR)/scripts/bank_outline.py $(BANK_SYNTH) $(addprefix --lef ,$(BANK_LEFS)) \
-	  --utilization 0.54 --growth 0.035 -o $@
+	  --utilization 0.54 --growth 0.035 --later-growth 0.11 -o $@
 
 $(BANK_STAMPS)/floorplan: $(BANK_SYNTH) $(BANK_OUTLINE) FORCE
 	@$(STAMP) $@ $(BANK_SYNTH) $(BANK_OUTLINE) $(BANK_FLOW_SDC) \

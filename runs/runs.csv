@@ -43,3 +43,8 @@ top-signoff-1,almond_sfw,sign-off,16.2,0,5.4,,507,17470,103541
 top-cts-6,almond_sfw,clock tree,-28.4,-28.4,-23.1,,,15458,80544
 top-grt-4,almond_sfw,global route,-37.0,-49.6,-27.7,291,,17525,104383
 top-route-4,almond_sfw,detailed route,-26.5,-26.5,-21.9,291,0,17525,104383
+bank-place-4,sfw_bank,placement,55.5,0,0.9,,,6215,25185
+bank-cts-4,sfw_bank,clock tree,36.2,0,15.0,,,6655,29260
+bank-grt-4,sfw_bank,global route,14.5,0,14.9,394,,6724,30030
+bank-route-4,sfw_bank,detailed route,27.9,0,13.6,394,0,6724,30030
+bank-signoff-4,sfw_bank,sign-off,49.6,0,13.2,,0,6724,30025

@@ -99,7 +99,12 @@ class Checker:
         return (x, y, x + width, y + height)
 
     def utilization(self):
-        target = float(self.values["BANK_TARGET_UTILIZATION"])
+        # The outline is sized for the routed bank; a placed one is held to the share that the outline planned
+        # for placement, before the clock tree and hold repair
+        name = "BANK_TARGET_UTILIZATION" if self.stage == "routed" else "BANK_PLACED_UTILIZATION"
+        if name not in self.values:
+            return [f"the outline names no {name}"]
+        target = float(self.values[name])
         used = 0.0
         for master, _ in self.design.components.values():
             if master.startswith(("FILLER", "DECAP")):
@@ -109,8 +114,11 @@ class Checker:
             used += self.sizes[master][0] * self.sizes[master][1]
         area = (self.core[2] - self.core[0]) * (self.core[3] - self.core[1])
         share = used / area
-        print(f"  utilization {100 * share:.1f}% ({used:.0f} of {area:.0f} um2) against {100 * target:.0f}% +- 2")
-        return [] if abs(share - target) <= 0.02 else [f"utilization {100 * share:.1f}% is outside {100 * target:.0f}% +- 2"]
+        print(f"  utilization {100 * share:.1f}% ({used:.0f} of {area:.0f} um2) against {100 * target:.1f}% +- 2 "
+              f"({self.stage})")
+        if abs(share - target) <= 0.02:
+            return []
+        return [f"utilization {100 * share:.1f}% is outside {100 * target:.1f}% +- 2"]
 
     def aspect(self):
         width = self.core[2] - self.core[0]
@@ -285,10 +293,13 @@ def main():
     parser.add_argument("--outline", required=True, help="die and core of the floorplan")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--checks", default=",".join(CHECKS), help="some of " + ",".join(CHECKS))
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed",
+                        help="the stage of the design, which sets the utilization target")
     args = parser.parse_args()
 
     design = Design(args.def_file)
     checker = Checker(design, settings(args.config, args.outline), lef_sizes(args.lef))
+    checker.stage = args.stage
     runs = {"utilization": checker.utilization, "aspect": checker.aspect, "keepouts": checker.keepouts,
             "pins": checker.pins, "macros": checker.macro_placement, "scan": checker.scan, "layers": checker.layers}
     passed = failed = 0

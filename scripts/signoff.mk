@@ -173,7 +173,7 @@ target-checks: $(SIGNOFF_TOP_FIRST)
 	$(call target_check,top SLVT share,$(SIGNOFF_TOP_NETLIST), \
 	  $(PYTHON) $(PROJECT_DIR)/scripts/netlist_stats.py $(SIGNOFF_TOP_NETLIST) --max-slvt-pct 28)
 	$(call target_check,bank outline$(comma) utilization$(comma) pins and layers,$(SIGNOFF_BANK_DEF) $(BANK_OUTLINE), \
-	  $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py $(SIGNOFF_BANK_DEF) --checks $(BANK_TARGET_CHECKS) \
+	  $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py $(SIGNOFF_BANK_DEF) --stage routed --checks $(BANK_TARGET_CHECKS) \
 	  --config $(BANK_CONFIG) --outline $(BANK_OUTLINE) $(addprefix --lef ,$(BANK_LEFS)))
 	$(call target_check,top outline$(comma) channels$(comma) pins and layers,$(SIGNOFF_TOP_DEF) $(SIGNOFF_TOP_CHAIN_TABLE), \
 	  $(call top_floorplan_check,$(SIGNOFF_TOP_DEF),--chains $(SIGNOFF_TOP_CHAIN_TABLE) --package $(SIGNOFF_PACKAGE)))
