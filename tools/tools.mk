@@ -7,7 +7,8 @@ SYNTH = gatesyn $(PROJECT_DIR)/tools/synth.tcl
 # Place and route
 # The open flow's make runs on this router, starting from the synthesized netlist.
 PNR_EXE = /usr/local/bin/laypnr
-pnr_vars = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(1)
+PNR_SETTINGS_TCL = $(PROJECT_DIR)/tools/router_settings.tcl
+pnr_vars = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(1) PNR_SETTINGS_TCL=$(PNR_SETTINGS_TCL)
 
 # Log lines of the router's timer for a constraint that names nothing
 PNR_UNMATCHED = WARNING STA-[0-9]+\].*(not found\.|does nothing)
