@@ -120,7 +120,7 @@ $(TOP_FLOORPLAN)/floorplan.tcl $(TOP_FLOORPLAN)/outline.mk &: $(TOP_STAMPS)/outl
 $(TOP_STAMPS)/floorplan: $(TOP_FLOORPLAN)/floorplan.tcl FORCE
 	@$(STAMP) $@ $(TOP_SYNTH_NETLIST) $(TOP_FLOORPLAN)/floorplan.tcl $(TOP_FLOORPLAN)/outline.mk $(TOP_FLOW_SDC) \
 	  $(TOP_BANK_LEF) $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST) \
-	  $(addprefix $(TOP_HOOKS)/,top_dont_use.tcl top_pins.tcl scan_swap.tcl top_macros.tcl top_regions.tcl top_pdn.tcl) \
+	  $(addprefix $(TOP_HOOKS)/,top_dont_use.tcl top_pins.tcl scan_swap.tcl top_macros.tcl top_regions.tcl top_pdn.tcl top_pdn_check.tcl) \
 	  --config $(TOP_CONFIG):Design,Banks\ and\ memories,Corners,Floorplan,Routing
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
@@ -226,7 +226,7 @@ $(TOP_REPORTS)/cts/verdict: $(TOP_RESULTS)/4_cts.odb $(TOP_HOOKS)/top_report.tcl
 grt-top: $(TOP_REPORTS)/grt/verdict
 
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	@$(STAMP) $@ $(TOP_STAMPS)/cts
+	@$(STAMP) $@ $(TOP_STAMPS)/cts $(PNR_SETTINGS_TCL) --config $(TOP_CONFIG):Routing
 
 # The congestion reports of an earlier run go first, so that the report
 # below never reads a stale one.

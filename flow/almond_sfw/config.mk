@@ -39,6 +39,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/top_pdn_check.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -60,6 +61,10 @@ export TOP_PORT_SKEW_LIMIT = 45
 
 # Routing
 # Signals stay on M2 to M7. M8 and M9 carry the power mesh.
+# The router's own settings for the repair on global routes come from the
+# tools' folder (PNR_SETTINGS_TCL): no buffering against crosstalk, which no
+# limit asks for.
+export PRE_GLOBAL_ROUTE_TCL = $(PNR_SETTINGS_TCL)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

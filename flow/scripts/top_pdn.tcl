@@ -1,6 +1,8 @@
 # Top power grid
 
+source $::env(TOP_FLOORPLAN)/floorplan.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Connect supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -8,33 +10,50 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Keep M6 straps off the banks
-# The grid avoids obstructions while it is built, so M6 is blocked over the
-# banks for the first pass. That leaves M6 over the banks to the buses that
-# cross them.
-set m6 [[ord::get_db_tech] findLayer M6]
-set blocked {}
+# Supply pairs over the banks' centre lines
+# A bank draws its current through its M5 pin straps from the M8 straps that
+# cross them. The M8 straps therefore come in VDD and VSS pairs, 1.08 um from
+# centre to centre, and each bank's horizontal centre line lies midway between
+# the two straps of a pair, 0.27 um from the edge of each. The floorplan puts
+# every bank on one phase of the pair pitch; this finds that phase by query
+# and stops if a bank is off it.
+set m8_width 0.544
+set m8_spacing 0.536
+set pair_pitch $::top_floorplan(supply_pair_pitch)
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set phase {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sfw_bank"} continue
   set box [$inst getBBox]
-  lappend blocked [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  # The offset places the centre of a pair's lower strap
+  set offset [expr {fmod($centre - $core_y - ($m8_width + $m8_spacing) / 2.0, $pair_pitch)}]
+  if {$offset < 0} { set offset [expr {$offset + $pair_pitch}] }
+  if {$phase eq ""} {
+    set phase $offset
+  } elseif {abs($offset - $phase) > 0.002 && abs(abs($offset - $phase) - $pair_pitch) > 0.002} {
+    utl::error FLW 970 "Bank [$inst getName] has its centre line at [format %.3f $centre] um, off the supply pair phase."
+  }
+  puts [format "top_pdn: %s centre line at y %.3f um" [$inst getName] $centre]
 }
+if {$phase eq ""} {
+  utl::error FLW 971 "No bank found for the supply pairs."
+}
+puts [format "top_pdn: M8 pairs every %.2f um, the first centred %.3f um above the core's edge" $pair_pitch $phase]
 
 # Rails, local straps and the mesh
-# M1 and M2 rails rise to M5 straps, which M6 straps cross. M6 pairs sit
-# between the M8 straps, so the stacked vias from M5 to M8 never meet an M6
-# strap of the other net. An M8 strap of each net every 10.8 um crosses every
-# channel of 12 um. The chip grid feeds the M9 straps.
+# M1 and M2 rails rise to M5 straps, and these to the M8 pairs. M6 and M7
+# carry no straps and are left to signals. An M8 strap of 0.544 um leaves an
+# M6 landing of its height under each stacked via from M5, within M6's width
+# limit of 0.64 um. The chip grid feeds the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 4.8
-add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 4.2 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $pair_pitch -offset $phase
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the upper vias
 # The stock via arrays break the kit's spacing rules on V6 and V8.
@@ -47,18 +66,8 @@ define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeram7_128x64 fakeram7_64x256} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# Build the first pass and free M6 over the banks
-pdngen
-foreach obstruction $blocked {
-  odb::dbObstruction_destroy $obstruction
-}
-puts "top_pdn: first pass built, M6 freed over [llength $blocked] banks"
-
 # Drop the mesh onto the banks
-# The banks' supply pins are M5 straps. The second pass keeps the grid above
-# and adds stacked vias from the M8 straps down to those pins.
-pdngen -reset
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -existing
+# The banks' supply pins are M5 straps; stacked vias join them to the M8
+# straps above.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells sfw_bank -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078
