@@ -179,7 +179,8 @@ def main():
 
         # Top logic utilization, once cells have places
         # Cells count inside the west leg below bank 0, and the memories with
-        # their halos are taken off the free area.
+        # their halos are taken off the free area. Taps, fillers and decaps
+        # fill what the logic leaves, so they do not count.
         region = (left, bottom, notch_x, top_logic_y)
         used = free = 0.0
         for name, (master, place) in components.items():
@@ -191,7 +192,7 @@ def main():
             width, height = sizes[master]
             if master in MEMORIES:
                 free -= (width + 4) * (height + 4)
-            elif not master.startswith("TAPCELL"):
+            elif not master.startswith(("TAPCELL", "FILLER", "DECAP")):
                 used += width * height
         free += (region[2] - region[0]) * (region[3] - region[1])
         if used:
