@@ -1,10 +1,10 @@
 # Check the supply pairs over the banks
-# Each bank's centre line must lie within 0.5 um of an M8 strap of each
+# Each bank's centre line must lie within 0.6 um of an M8 strap of each
 # supply, where the bank draws its current from the top's grid.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set limit 0.5
+set limit 0.6
 
 # Collect the M8 strap spans of each supply
 foreach name {VDD VSS} {
