@@ -564,7 +564,7 @@ Floorplan
 Bank
 ----
 
-The bank is a 2:1 rectangle of 154.44 x 78.30 um. Signals are routed on M2 to
+The bank is a 2:1 rectangle of 160.38 x 81.27 um. Signals are routed on M2 to
 M5, and the bank's abstract blocks M1 to M5 over the whole outline, so the top
 crosses a bank on M6 and M7 only. All 239 signal pins lie on M5 along the
 south long edge (at R0), in its west half. The five data macros stand flush
@@ -575,44 +575,49 @@ face the read-merge-write logic in the 20 um channel between them.
 .. figure:: images/sfw_bank.png
    :width: 100%
 
-   The routed bank of bank-route-3, drawn from the final DEF. North is up,
+   The routed bank of bank-route-4, drawn from the final DEF. North is up,
    and the pins are along the west half of the south edge.
 
-The floorplan script sizes the outline from the synthesized netlist. Each
-flop is counted at its scan twin's footprint, and placement is assumed to add
-3.5% of the cell area in port and repair buffers (bank-place-1). The figures
-below are those of bank-place-3, which every later bank run repeats.
+The floorplan script sizes the outline from the synthesized netlist so that
+the routed bank lands at 54%. Each flop is counted at its scan twin's
+footprint. Placement is assumed to add 3.5% of the cell area in port and
+repair buffers (bank-place-1), and the clock tree and hold repair, mostly on
+scan paths, another 11% of the placed cell area (bank-signoff-3: 4,802 um2 of
+cells placed, 5,312 um2 routed).
 
 ==========================================  ==========
 Item                                        Area (um2)
 ==========================================  ==========
 Logic cells and flops                       4,588.5
 Placement growth, 3.5%                      160.6
-Tap cells                                   66.5
+Tree and hold repair, 11% of that           522.4
+Tap cells                                   71.2
 Data macros, 5 x 280.9                      1,404.5
-Total                                       6,220.1
-Core at 54%                                 11,518.7
+Total                                       6,747.2
+Core at 54%                                 12,494.8
 ==========================================  ==========
 
 The core takes the 2:1 shape with its height rounded up to whole rows
-(0.27 um) and its width to whole sites, which gives 152.28 x 76.14 um
-(11,594.6 um2, 53.6% used). A margin of 1.08 um on each side makes the die
-154.44 x 78.30 um. Utilization then rose to 54.1% at placement
-(bank-place-3), 57.7% after the clock tree (bank-cts-3) and 58.5% when
-routed (bank-signoff-2).
+(0.27 um) and its width to whole sites, which gives 158.22 x 79.11 um
+(12,516.8 um2, 53.9% used when routed, 49.7% planned at placement). A margin
+of 1.08 um on each side makes the die 160.38 x 81.27 um. Utilization was
+50.1% at placement (bank-place-4), 53.6% after the clock tree (bank-cts-4)
+and 54.2% when routed (bank-route-4, and the sign-off of bank-signoff-4).
+The outline before this, sized for placement alone (154.44 x 78.30 um), gave
+54.1% at placement and 58.5% when routed (bank-signoff-3).
 
 The macro script centres the row of macros across the core and places them
 as follows (lower left corners).
 
-=================  ===========  ======  ======  =========
-Macro              Orientation  x (um)  y (um)  Pins face
-=================  ===========  ======  ======  =========
-``g_way[0]``       MY           26.190  43.584  east
-``g_way[1]``       R0           54.594  43.584  west
-``g_way[2]``       MY           63.072  43.584  east
-``g_way[3]``       R0           91.476  43.584  west
-``g_way[4]``       MY           99.954  43.584  east
-=================  ===========  ======  ======  =========
+=================  ===========  =======  ======  =========
+Macro              Orientation  x (um)   y (um)  Pins face
+=================  ===========  =======  ======  =========
+``g_way[0]``       MY           29.160   46.560  east
+``g_way[1]``       R0           57.564   46.560  west
+``g_way[2]``       MY           66.042   46.560  east
+``g_way[3]``       R0           94.446   46.560  west
+``g_way[4]``       MY           102.924  46.560  east
+=================  ===========  =======  ======  =========
 
 Macros that stand back to back are kept at least two sites apart (0.118 um as
 placed). Their obstructions cover M1 to M3 whole, and a narrower sliver breaks
@@ -621,32 +626,29 @@ routing, M5 is closed over each macro's pin strip, so the router reaches the
 M4 pins from outside the macro (bank-route-2). The final report removes these
 keep-outs before the DEF is written.
 
-The pins are spread from x = 2.0 to 76.22 um, 0.31 um a pin or six and a half
-M5 tracks. From west to east they run ``scan_en`` and ``scan_in``, the update
+The pins are spread from x = 2.0 to 79.19 um, 0.32 um a pin or six and a
+half M5 tracks. From west to east they run ``scan_en`` and ``scan_in``, the update
 port, ``ctl_*``, ``clk`` and ``rst_n``, the eviction port and ``scan_out``, so
 updates enter at the west end and evictions leave at the east end.
 
-The sign-off of the routed bank (bank-signoff-2) gave the figures below. Paths
-through the data macros are estimates, because the macros have a typical view
-only. It passed every check but the gate-level simulation, whose testbench
-assertions fired before reset had reached them. The RTL now arms those
-assertions only once reset has been seen, and the sign-off has not been run
-again since.
+The sign-off of the routed bank on its present outline (bank-signoff-4,
+``SIGNOFF PASS``) gave the figures below. Paths through the data macros are
+estimates, because the macros have a typical view only.
 
 ==========================================  ==================================
 Figure                                      Value
 ==========================================  ==================================
-Setup WNS, ``func``, SS                     +32.5 ps
-Hold WNS, ``func``, FF                      +13.1 ps
-Setup and hold WNS, ``func``, TT            +165.6 ps, +23.9 ps
-Cells, cell area without the macros         30,110, 5,328 um2
-Wire length                                 334,077 um
-Router markers, DRC markers                 0, 0 (DRC on 36 of 128 windows)
+Setup WNS, ``func``, SS                     +49.6 ps
+Hold WNS, ``func``, FF                      +13.2 ps
+Setup and hold WNS, ``func``, TT            +185.9 ps, +25.8 ps
+Cells, cell area without the macros         30,025, 5,320 um2
+Wire length                                 336,802 um
+Router markers, DRC markers                 0, 0 (DRC on 36 of 153 windows)
 ==========================================  ==================================
 
-The worst setup path runs from the input ``evc_ready`` to the eviction word
-counter, and the worst hold paths are scan shifts between eviction data
-registers.
+The worst setup path runs from the flush sweep's dirty flags to an eviction
+entry's tag, and the worst hold paths are scan shifts, here between data
+registers of the merge stage.
 
 Top
 ---
@@ -658,56 +660,61 @@ Banks 2 and 3 stand east of it in the south leg at MX, so their pins face the
 channel under the notch. The east strip ends the south leg.
 
 The floorplan script (``scripts/top_floorplan.py``) derives every coordinate
-from the bank outline ``W`` x ``H`` (154.44 x 78.30 um) and the synthesized
-top. The die keeps 1.08 um (4 rows) around the core, and a channel is 12 um
-rounded down to whole rows, 11.88 um. The west leg is ``W`` + 2 x 1.296 =
-157.032 um wide. Banks start at x positions on a 0.432 um grid, common to the
+from the bank outline ``W`` x ``H`` (160.38 x 81.27 um) and the synthesized
+top. The die keeps 1.08 um (4 rows) around the core. Every bank's centre line
+must lie on one phase of the 5.4 um pitch of the M8 supply pairs (see Power),
+so the channel between banks 0 and 1 is the widest number of whole rows up to
+12 um for which ``H`` plus the channel is a multiple of 5.4 um: 10.53 um. The
+channel under the notch takes the same width. The west leg is ``W`` + 2 x
+1.296 = 162.972 um wide. Banks start at x positions on a 0.432 um grid, common to the
 sites and the M5 tracks, so the bank's pins stay on the top's tracks in both
 orientations.
 
-The top logic region spans the west leg inside the margins, 154.872 um, and is
-as tall as its cells need at 55% of its free area. The cells of top-synth-2,
-each flop counted at its scan twin's footprint, take 9,256.6 um2 without the
-east strip's 325.5 um2. The four memories take 4,845.5 um2 with their 2 um
-halos. In whole rows the region is then 141.48 um tall, with 17,066 um2 free
-and 55.0% of it used, taps included. Placement brought it to 58.0%
-(top-place-9), under the ceiling of 65%.
+The top logic region spans the west leg inside the margins, 160.812 um, and is
+as tall as its cells need at 55% of its free area, rounded up to a multiple of
+5.4 um so that bank 0 stands on the supply pair phase of the south banks. The
+cells of top-synth-3, each flop counted at its scan twin's footprint, take
+9,285.2 um2 without the east strip's 325.5 um2. The four memories take
+4,845.5 um2 with their 2 um halos. The region is then 140.4 um tall, with
+17,733 um2 free and 53.1% of it used, taps included. Placement brought it to
+55.5% (top-place-10) and routing to 59.5% (top-route-5), under the ceiling of
+65%.
 
 In the south leg, bank 2 stands 2.16 um east of the west leg, rounded up to
 the bank grid, and bank 3 stands a channel further, 12 um rounded down to the
 grid (11.664 um). The east strip is as wide as the L2 pins need. Its 298 pins
 take 149 on each of M5 and M7 at four M5 tracks (0.192 um) a pin, plus 1 um
-at each end, 30.6 um in all. The south leg is 1.08 + ``H`` + 11.88 = 91.26 um
+at each end, 30.6 um in all. The south leg is 1.08 + ``H`` + 10.53 = 92.88 um
 tall, which must not exceed the top logic region.
 
 ==========================================  ===================  ==================
 Region                                      x (um)               y (um)
 ==========================================  ===================  ==================
-Top logic                                   1.08 to 159.408      1.08 to 142.56
-``u_bank0`` (R0)                            1.296 to 155.736     142.56 to 220.86
-Channel, bank 1 pins                        0 to 157.032         220.86 to 232.74
-``u_bank1`` (R0)                            1.296 to 155.736     232.74 to 311.04
-Gap west of bank 2                          157.032 to 159.408   0 to 79.38
-``u_bank2`` (MX)                            159.408 to 313.848   1.08 to 79.38
-Channel between banks 2 and 3               313.848 to 325.512   0 to 79.38
-``u_bank3`` (MX)                            325.512 to 479.952   1.08 to 79.38
-Channel under the notch, bank 2 and 3 pins  157.032 to 511.65    79.38 to 91.26
-East strip fence                            479.952 to 510.57    11.88 to 90.18
-Notch                                       157.032 to 511.65    91.26 to 312.12
+Top logic                                   1.08 to 165.456      1.08 to 141.48
+``u_bank0`` (R0)                            1.296 to 161.676     141.48 to 222.75
+Channel, bank 1 pins                        0 to 162.972         222.75 to 233.28
+``u_bank1`` (R0)                            1.296 to 161.676     233.28 to 314.55
+Gap west of bank 2                          162.972 to 165.456   0 to 82.35
+``u_bank2`` (MX)                            165.456 to 325.836   1.08 to 82.35
+Channel between banks 2 and 3               325.836 to 337.5     0 to 82.35
+``u_bank3`` (MX)                            337.5 to 497.88      1.08 to 82.35
+Channel under the notch, bank 2 and 3 pins  162.972 to 529.578   82.35 to 92.88
+East strip fence                            497.88 to 528.498    11.88 to 91.8
+Notch                                       162.972 to 529.578   92.88 to 315.63
 ==========================================  ===================  ==================
 
-The die's bounding box is 511.65 x 312.12 um, and the L covers 81,375 um2.
-Every channel is 11.88 um wide or less (top-floorplan-1).
+The die's bounding box is 529.578 x 315.63 um, and the L covers 85,489 um2.
+Every channel is 11.664 um wide or less (top-route-5).
 
 The top logic holds the ingress, the descriptor macros, decode, the
 coalescer, the crossbar and the write-back queue. The two memory pairs do not
 fit side by side across the region (top-floorplan-1). The descriptor pair
 stands halfway up the west side, 20 um in from the edge to leave room for the
-ingress, with a 12 um channel (``u_desc_high`` MY at (21.060, 61.056),
-``u_desc_low`` R0 at (49.788, 61.056)). The queue pair keeps the southeast
+ingress, with a 12 um channel (``u_desc_high`` MY at (21.060, 60.480),
+``u_desc_low`` R0 at (49.788, 60.480)). The queue pair keeps the southeast
 corner, where the L2 route starts, with the read register in its 20 um
-channel (``u_queue_high`` MY at (67.446, 3.120), ``u_queue_low`` R0 at
-(120.690, 3.120)).
+channel (``u_queue_high`` MY at (73.386, 3.120), ``u_queue_low`` R0 at
+(126.630, 3.120)).
 
 The east strip is fenced for the L2 output registers, the skid buffer and the
 logic that feeds only them, 893 registers and 1,207 gates in top-place-9. The
@@ -718,13 +725,13 @@ legalized cells. Without them the placer filled the channels with the top's
 registers, and the corner by the notch overflowed (top-place-7, top-place-8).
 
 Requests, clock, reset and scan enter on the west edge of the top logic. Its
-478 pins run from y = 2.08 to 140.48 um, alternating M4 and M6, 0.579 um apart
-on each layer (12.1 M4 tracks, 9.0 M6 tracks). The chains of banks 2 and 3
+478 pins run from y = 2.08 to 139.40 um, alternating M4 and M6, 0.575 um apart
+on each layer (12.0 M4 tracks, 9.0 M6 tracks). The chains of banks 2 and 3
 sit at the south end and those of banks 0 and 1 at the north end. The
 single-bit ports sit in the middle of the request bus, so the reset gate on
 ``req_ready`` stays beside ``rst_n``, ``req_valid`` and ``req_ready``. The L2
 port leaves on the south edge of the east strip. Its 298 pins run from
-x = 480.952 to 510.65 um, alternating M5 and M7, 0.199 um apart on each layer
+x = 498.880 to 528.578 um, alternating M5 and M7, 0.199 um apart on each layer
 (4.2 M5 tracks, 3.1 M7 tracks).
 
 The top routes signals on M2 to M7 and keeps M8 and M9 for the power mesh.
@@ -758,18 +765,27 @@ because they would block those stacked vias. The M5 straps cross the macros'
 horizontal M4 supply pins, with vias where they meet, and they are also the
 bank's power pins (28 shapes a net).
 
-The top grid has M1 and M2 rails, M5 and M6 straps every 10.8 um over the top
-logic, the channels and the east strip, and the mesh on M8 (a strap of each
-net every 10.8 um) and M9 (every 21.6 um). Each M6 pair sits midway between
-M8 straps, so the stacked vias from M5 to M8 never meet an M6 strap of the
-other net, and an M8 strap of each net crosses every channel. The grid is
-built in two passes (top-floorplan-1). The first keeps M6 straps off the
-banks, which leaves M6 over them to the buses. The second adds stacked vias
-from the M8 straps down to the banks' M5 pins. The chip grid feeds each
+The top grid has M1 and M2 rails, M5 straps every 10.8 um over the top logic,
+the channels and the east strip, and the mesh on M8 and M9 (every 21.6 um).
+M6 and M7 carry no straps and are left to signals. The M8 straps come in
+pairs, one of each net, 0.544 um wide and 1.08 um apart from centre to
+centre, a pair every 5.4 um. A bank draws its current through its M5 pin
+straps, and the sign-off command feeds it along the bank's horizontal centre
+line. With M8 straps up to 3.7 um from that line the top dropped 4.8%
+(top-signoff-1), 27 mV of it along the bank's 0.12 um straps. The floorplan
+therefore puts every bank's centre line on one phase of the pair pitch, the
+grid script finds that phase from the placed banks and centres a pair on it,
+so each centre line lies 0.27 um from the edge of a strap of either net, and
+a check after the grid stops the floorplan if it does not. Stacked vias join
+the M8 straps to the top's M5 straps and to the banks' M5 pins. A 0.544 um M8
+strap leaves an M6 landing of about that height under each stacked via,
+within M6's width limit of 0.64 um (rule M6.W.2), which the 1.2 um straps of
+top-signoff-1 broke 507 times. The chip grid feeds each
 rail's M9 straps every 40 um, and those points are the top's power sources.
 
-Static IR drop is limited to 3% a rail, 18.9 mV at 0.63 V. The bank takes 1%
-(6.3 mV) and the top 2% (12.6 mV). The two shares add because a bank cell sees
+Static IR drop is limited to 3% a rail, 21 mV at the 0.70 V of the typical
+corner on which the sign-off command analyses it. The bank takes 1% (7 mV)
+and the top 2% (14 mV). The two shares add because a bank cell sees
 the top's drop from the sources to the bank's M5 pins plus the bank's drop
 from those pins to the cell.
 
