@@ -765,22 +765,27 @@ because they would block those stacked vias. The M5 straps cross the macros'
 horizontal M4 supply pins, with vias where they meet, and they are also the
 bank's power pins (28 shapes a net).
 
-The top grid has M1 and M2 rails, M5 straps every 10.8 um over the top logic,
-the channels and the east strip, and the mesh on M8 and M9 (every 21.6 um).
-M6 and M7 carry no straps and are left to signals. The M8 straps come in
-pairs, one of each net, 0.544 um wide and 1.08 um apart from centre to
-centre, a pair every 5.4 um. A bank draws its current through its M5 pin
+The top grid has M1 and M2 rails, M5 straps (a pair every 5.4 um) over the
+top logic, the channels and the east strip, and the mesh on M8 and M9 (every
+21.6 um). M6 and M7 carry no straps and are left to signals. The M8 straps
+come in pairs, one of each net, 0.672 um wide with 1 um between them (rule
+M8.S.8 asks 1 um between edges longer than 1 um), a pair every 5.4 um. A bank draws its current through its M5 pin
 straps, and the sign-off command feeds it along the bank's horizontal centre
 line. With M8 straps up to 3.7 um from that line the top dropped 4.8%
 (top-signoff-1), 27 mV of it along the bank's 0.12 um straps. The floorplan
 therefore puts every bank's centre line on one phase of the pair pitch, the
 grid script finds that phase from the placed banks and centres a pair on it,
-so each centre line lies 0.27 um from the edge of a strap of either net, and
-a check after the grid stops the floorplan if it does not. Stacked vias join
-the M8 straps to the top's M5 straps and to the banks' M5 pins. A 0.544 um M8
-strap leaves an M6 landing of about that height under each stacked via,
-within M6's width limit of 0.64 um (rule M6.W.2), which the 1.2 um straps of
-top-signoff-1 broke 507 times. The chip grid feeds each
+so each centre line lies 0.5 um from the edge of a strap of either net, and
+a check after the grid stops the floorplan if it lies over 0.6 um from one. Stacked vias join
+the M8 straps to the top's M5 straps and to the banks' M5 pins. A 0.672 um M8
+strap leaves an M6 landing 0.618 um tall under each stacked via, within M6's
+width limit of 0.64 um (rule M6.W.2), which the 1.2 um straps of
+top-signoff-1 broke 507 times. With 0.544 um straps and M5 straps every
+10.8 um the top still dropped 2.06% and 2.30% (top-signoff-3): the single
+column of cuts in each bank strap under a narrow M8 strap, and the few M5
+straps across each memory's M4 supply pins, carried too much current. The
+wider straps and the denser M5 brought a trial to 0.93% and 1.04%
+(top-route-7). The chip grid feeds each
 rail's M9 straps every 40 um, and those points are the top's power sources.
 
 Static IR drop is limited to 3% a rail, 21 mV at the 0.70 V of the typical
