@@ -67,4 +67,4 @@ ci: lint
 signoff: gds-bank views-bank gds-top
 	signoff run signoff/sfw_bank.toml -j 8 --out build/signoff/sfw_bank
 	signoff run signoff/almond_sfw.toml -j 8 --out build/signoff/almond_sfw
-	$(MAKE) --no-print-directory xcheck scan-sim-bank scan-sim-top flat-timing target-checks
+	$(MAKE) --no-print-directory -j 3 xcheck scan-sim-bank scan-sim-top flat-timing target-checks

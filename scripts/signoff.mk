@@ -110,37 +110,86 @@ scan-sim-top: $(SIGNOFF_TOP_FIRST) $(SIGNOFF_BUILD)/cells/asap7_L.v $(SIGNOFF_BU
 	$(call scan_sim,top,$(SIGNOFF_BANK_NETLIST) $(SIGNOFF_TOP_NETLIST),--bank-table $(SIGNOFF_BANK_CHAIN_TABLE) --top-table $(SIGNOFF_TOP_CHAIN_TABLE))
 
 # Flat timing
-# Each mode and corner gets a session of its own. The macros have typical
-# views only, which both corners read.
+# Each mode and corner gets a session of its own for the whole design, and one
+# for the paths across the bank pins. The macros have typical views only,
+# which both corners read.
+# OpenSTA times the whole design. The router's timer gives the two port
+# delays of the rst_n to req_ready feed-through, which both refer to one
+# register's clock pin, that pin's late arrival at one end and its early one
+# at the other (top-cts-1), where OpenSTA and the sign-off command take one
+# arrival. OpenSTA had not finished the crossing searches of one session
+# after 27 minutes, where the router's timer takes about a minute, and no
+# crossing path is a port's, so the crossings stay with the router's timer.
 FLAT_DIR = $(SIGNOFF_BUILD)/flat
 FLAT_MACRO_LIBS = $(TOP_MACRO_LIBS) $(BANK_MACRO_LIB)
 FLAT_BAD_SDC = $(SIGNOFF_CASES)/flat_timing_tight_clock.sdc
+FLAT_WHOLE = sta -no_init -exit -threads 2
+FLAT_WHOLE_LINK =
+FLAT_CROSSINGS = $(PNR_EXE) -exit -threads 2
+FLAT_CROSSINGS_LINK = -hier
 
-# One session: mode, corner, kit corner, constraints, report folder
-define flat_session
-	@echo "flat-timing: $(1) mode, $(2) corner"
-	@mkdir -p $(5)
-	@PROJECT_DIR=$(PROJECT_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(4) FLAT_DIR=$(5) FLAT_CLOCKS=$(SIGNOFF_CLOCKS) \
-	  FLAT_LIBS="$(call corner_libs,$(3)) $(FLAT_MACRO_LIBS)" \
-	  FLAT_TOP_NETLIST=$(SIGNOFF_TOP_NETLIST) FLAT_BANK_NETLIST=$(SIGNOFF_BANK_NETLIST) \
-	  FLAT_TOP_SPEF=$(SIGNOFF_TOP_SPEF) FLAT_BANK_SPEF=$(SIGNOFF_BANK_SPEF) \
-	  timeout 1800 $(PNR_EXE) -exit -threads 4 $(PROJECT_DIR)/scripts/flat_timing.tcl > $(5)/$(1)_$(2).log 2>&1 \
-	  || echo "flat-timing: the $(1) $(2) session stopped early (see $(5)/$(1)_$(2).log)"
-endef
+# One session: mode, corner, kit corner, constraints, report folder, part
+# (whole or crossings). A session that stops early leaves no "checks done"
+# line, which the verdict fails.
+flat_timer = $(if $(filter whole,$(6)),$(FLAT_WHOLE),$(FLAT_CROSSINGS))
+flat_link = $(if $(filter whole,$(6)),$(FLAT_WHOLE_LINK),$(FLAT_CROSSINGS_LINK))
+flat_log = $(5)/$(1)_$(2)$(if $(filter whole,$(6)),,_$(6)).log
+flat_command = PROJECT_DIR=$(PROJECT_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(4) FLAT_DIR=$(5) \
+  FLAT_PART=$(6) FLAT_LINK_OPTIONS="$(flat_link)" \
+  FLAT_CLOCKS=$(SIGNOFF_CLOCKS) FLAT_LIBS="$(call corner_libs,$(3)) $(FLAT_MACRO_LIBS)" \
+  FLAT_TOP_NETLIST=$(SIGNOFF_TOP_NETLIST) FLAT_BANK_NETLIST=$(SIGNOFF_BANK_NETLIST) \
+  FLAT_TOP_SPEF=$(SIGNOFF_TOP_SPEF) FLAT_BANK_SPEF=$(SIGNOFF_BANK_SPEF) \
+  timeout 3600 $(flat_timer) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(flat_log) 2>&1 \
+  || echo "flat-timing: the $(1) $(2) $(6) session stopped early (see $(flat_log))"
 
-flat-timing: $(SIGNOFF_TOP_FIRST)
+# Log lines of either timer for a constraint that names nothing
+FLAT_UNMATCHED = (Warning [0-9]+: .*(not found\.|does nothing))|($(PNR_UNMATCHED))
+FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast \
+  func_slow_crossings func_fast_crossings shift_slow_crossings shift_fast_crossings
+
+# The sessions are make targets of their own, so that make -j runs them side
+# by side; each takes about 3 GB.
+FLAT_FUNC_SDC = $(PROJECT_DIR)/constraints/almond_sfw.func.sdc
+FLAT_SHIFT_SDC = $(PROJECT_DIR)/constraints/almond_sfw.shift.sdc
+FLAT_SESSION_TARGETS = flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast flat-case flat-crossings
+.PHONY: flat-prepare $(FLAT_SESSION_TARGETS)
+
+flat-prepare: $(SIGNOFF_TOP_FIRST)
 	$(call signoff_need,flat-timing,$(SIGNOFF_TOP_NETLIST) $(SIGNOFF_TOP_SPEF) $(SIGNOFF_BANK_NETLIST) $(SIGNOFF_BANK_SPEF))
-	rm -rf $(FLAT_DIR)
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)/case
 	@echo "flat-timing: $(SIGNOFF_TOP_NETLIST) with $(SIGNOFF_BANK_NETLIST), $(SIGNOFF_CLOCKS) clocks"
-	$(call flat_session,func,slow,SS,$(PROJECT_DIR)/constraints/almond_sfw.func.sdc,$(FLAT_DIR))
-	$(call flat_session,func,fast,FF,$(PROJECT_DIR)/constraints/almond_sfw.func.sdc,$(FLAT_DIR))
-	$(call flat_session,shift,slow,SS,$(PROJECT_DIR)/constraints/almond_sfw.shift.sdc,$(FLAT_DIR))
-	$(call flat_session,shift,fast,FF,$(PROJECT_DIR)/constraints/almond_sfw.shift.sdc,$(FLAT_DIR))
-	$(PYTHON) $(PROJECT_DIR)/scripts/stage_verdict.py $(FLAT_DIR) func_slow func_fast shift_slow shift_fast \
-	  --unmatched '$(PNR_UNMATCHED)'
+
+flat-func-slow: flat-prepare
+	@echo "flat-timing: func mode, slow corner"
+	@$(call flat_command,func,slow,SS,$(FLAT_FUNC_SDC),$(FLAT_DIR),whole)
+
+flat-func-fast: flat-prepare
+	@echo "flat-timing: func mode, fast corner"
+	@$(call flat_command,func,fast,FF,$(FLAT_FUNC_SDC),$(FLAT_DIR),whole)
+
+flat-shift-slow: flat-prepare
+	@echo "flat-timing: shift mode, slow corner"
+	@$(call flat_command,shift,slow,SS,$(FLAT_SHIFT_SDC),$(FLAT_DIR),whole)
+
+flat-shift-fast: flat-prepare
+	@echo "flat-timing: shift mode, fast corner"
+	@$(call flat_command,shift,fast,FF,$(FLAT_SHIFT_SDC),$(FLAT_DIR),whole)
+
+flat-case: flat-prepare
+	@echo "flat-timing: func mode, slow corner, with the constraints of $(notdir $(FLAT_BAD_SDC))"
+	@$(call flat_command,func,slow,SS,$(FLAT_BAD_SDC),$(FLAT_DIR)/case,whole)
+
+flat-crossings: flat-prepare
+	@echo "flat-timing: paths across the bank pins, both modes and corners"
+	@$(call flat_command,func,slow,SS,$(FLAT_FUNC_SDC),$(FLAT_DIR),crossings)
+	@$(call flat_command,func,fast,FF,$(FLAT_FUNC_SDC),$(FLAT_DIR),crossings)
+	@$(call flat_command,shift,slow,SS,$(FLAT_SHIFT_SDC),$(FLAT_DIR),crossings)
+	@$(call flat_command,shift,fast,FF,$(FLAT_SHIFT_SDC),$(FLAT_DIR),crossings)
+
+flat-timing: $(FLAT_SESSION_TARGETS)
+	$(PYTHON) $(PROJECT_DIR)/scripts/stage_verdict.py $(FLAT_DIR) $(FLAT_SESSIONS) --unmatched '$(FLAT_UNMATCHED)'
 	@echo "flat-timing: the constraints of $(notdir $(FLAT_BAD_SDC)) must fail"
-	$(call flat_session,func,slow,SS,$(FLAT_BAD_SDC),$(FLAT_DIR)/case)
-	! $(PYTHON) $(PROJECT_DIR)/scripts/stage_verdict.py $(FLAT_DIR)/case func_slow --unmatched '$(PNR_UNMATCHED)' \
+	! $(PYTHON) $(PROJECT_DIR)/scripts/stage_verdict.py $(FLAT_DIR)/case func_slow --unmatched '$(FLAT_UNMATCHED)' \
 	  > $(FLAT_DIR)/case/verdict.log
 	@grep 'FAIL setup' $(FLAT_DIR)/case/verdict.log
 	@echo "flat-timing: PASS"
