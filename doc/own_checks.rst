@@ -30,10 +30,11 @@ Target             Checks                                            Bad input t
 ``flat-timing``    The top linked with the bank netlist, the top's   ``tests/cases/flat_timing_tight_clock.sdc``
                    SPEF and the bank's SPEF on each of ``u_bank0``   (800 ps more setup uncertainty)
                    to ``u_bank3``. Setup and hold, worst and total,
-                   in both modes at the slow and fast corners, and
-                   the worst paths into and out of each bank. It
-                   fails on negative slack and on a loaded driver
-                   without wires.
+                   in both modes at the slow and fast corners
+                   (OpenSTA), and the worst paths into and out of
+                   each bank (the router's timer). It fails on
+                   negative slack, on a loaded driver without
+                   wires and on a driver name it cannot find.
 ``target-checks``  SLVT share of each level's final netlist (at      ``tests/cases/slvt_over_limit.v``,
                    most 28%). Bank utilization, 2:1 core, die as     ``tests/cases/sfw_bank_routed_bad.def``,
                    planned, pins, macros and layers M1 to M5 on the  ``tests/cases/top_floorplan_bad.def``
@@ -53,55 +54,46 @@ follows. The simulation measures every chain instead.
 Results
 =======
 
-The bank was run on its routed database. The top was run on its placed
-database (``3_6_place_repair_timing.odb``) with estimated wires and ideal
-clocks. ``scan-sim-top`` and ``flat-timing`` were also run on the top after its
-clock tree (``4_cts.odb``) with propagated clocks. The routed top was not
-available, so no figure below is a sign-off figure of the top.
+All four targets were run on the routed bank of bank-route-4 and the routed
+top of top-route-8 (flow of commit ``6f9f3f9``), each on its final database, with
+propagated clocks. Earlier results, on the placed top and on top-route-3,
+are in the history of this file.
 
 =====================================  =================================================  ======
 Run                                    Figures                                            Result
 =====================================  =================================================  ======
 ``scan-sim-bank``                      14 chains: 13 of 537 flops, one of 524, none       PASS
                                        inverting
-``scan-sim-top``, placed and tree      80 chains: 23 of 509, one of 497, and the bank's   PASS
-                                       14 in each bank
-``flat-timing``, placed, ideal clocks  func slow: setup 25.4 ps, hold 17.8 ps.            PASS
-                                       func fast: 69.4 ps, 3.1 ps. shift slow:
-                                       3,611.5 ps, 17.8 ps. shift fast: 4,304.2 ps,
-                                       3.1 ps. TNS 0. Worst bank crossing: setup
-                                       112.1 ps (outputs of ``u_bank1``), hold 65.2 ps
-                                       (inputs of ``u_bank0``)
-``flat-timing``, tree, propagated      func slow: setup -26.6 ps (TNS -195.7 ps), hold    FAIL
-                                       -40.2 ps. func fast: hold -27.0 ps. Shift passes.
-                                       Bank crossings pass (setup 90.4 ps, hold 26.3 ps)
-``target-checks``                      Bank utilization 58.5% (54% +- 2 asked). SLVT      FAIL
-                                       0.9% bank, 6.8% placed top. Every other target
-                                       passes
+``scan-sim-top``                       80 chains: the top's 24 and the bank's 14 in       PASS
+                                       each bank, 0 faults
+``flat-timing``                        func slow: setup 27.3 ps, hold 25.0 ps. func       PASS
+                                       fast: 86.1 ps, 7.3 ps. shift slow: 4,073.6 ps,
+                                       29.4 ps. shift fast: 4,537.4 ps, 13.4 ps. TNS 0.
+                                       Worst bank crossing: setup 136.6 ps (inputs of
+                                       ``u_bank3``, func slow), hold 15.7 ps (inputs of
+                                       ``u_bank0``, fast)
+``target-checks``                      SLVT 0.7% bank, 8.5% top. Bank utilization        PASS
+                                       54.2% (54% +- 2). Top logic region 60.2% (65%
+                                       at most). Channels 10.53 to 11.66 um. Every
+                                       other target passes
+``xcheck``                             222 cycles, no control output unknown after        PASS
+                                       reset
 =====================================  =================================================  ======
 
-The failing paths after the clock tree are the ``rst_n`` to ``req_ready``
-feed-through and four ``l2_data`` outputs at the slow corner. Both ends of the
-feed-through are timed from the same register clock pin, at its late latency
-on one side and its early latency on the other. The routed bank is at 58.5%
-because the clock tree and hold repair added cells after placement, which was
-at 54.1%.
+The whole design's timing comes from OpenSTA, which gives the ``rst_n`` to
+``req_ready`` feed-through one clock arrival at both port delays, as the
+sign-off command does. The router's timer, which times the crossings, gave
+that path -23.0 ps of setup and -39.2 ps of hold on top-route-3, because it
+takes the late arrival of the one reference clock pin at one end and the
+early arrival at the other. One session of OpenSTA took 16 minutes, most of
+it in the mean clock arrival of the constraints; the four crossing sessions
+took 20 s each. The bad constraints failed as intended.
 
-Every bad input above failed as intended. A copy of the routed bank netlist
-with one flop bypassed (``b0_data_q[0]``) also made ``scan-sim-bank`` fail, at
-536 flops and inverting on chain 0. That copy is not kept, because it is made
-from a build product.
-
-On the routed top (top-route-3), run after the table above:
-
-=====================================  =================================================  ======
-Run                                    Figures                                            Result
-=====================================  =================================================  ======
-``scan-sim-top``, routed               80 chains shift, 0 faults                          PASS
-``flat-timing``, routed, propagated    func slow: setup -23.0 ps, hold -39.2 ps. func     FAIL
-                                       fast: setup 38.8 ps, hold -24.7 ps. shift slow:
-                                       hold 4.7 ps. shift fast: hold -0.9 ps
-``target-checks``, routed              bank utilization 58.5%, top logic region 95.3%     FAIL
-                                       full (65% asked)
-=====================================  =================================================  ======
-
+Every bad input of the table at the top failed as intended. A copy of the
+routed bank netlist with one flop bypassed (``b0_data_q[0]``) also made
+``scan-sim-bank`` fail, at 536 flops and inverting on chain 0. That copy is
+not kept, because it is made from a build product. The check of the supply
+pairs over the banks' centre lines (``flow/scripts/top_pdn_check.tcl``,
+after the top's grid) stopped two trial grids whose straps lay 0.540 and
+0.812 um from a centre line, against a limit of 0.5 um then (top-route-5);
+the limit is now 0.6 um, which the second still breaks.
