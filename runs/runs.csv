@@ -48,3 +48,14 @@ bank-cts-4,sfw_bank,clock tree,36.2,0,15.0,,,6655,29260
 bank-grt-4,sfw_bank,global route,14.5,0,14.9,394,,6724,30030
 bank-route-4,sfw_bank,detailed route,27.9,0,13.6,394,0,6724,30030
 bank-signoff-4,sfw_bank,sign-off,49.6,0,13.2,,0,6724,30025
+top-synth-3,almond_sfw,synthesis,,,,,,,59010
+top-place-10,almond_sfw,placement,24.5,0,17.4,,,,
+top-cts-7,almond_sfw,clock tree,-25.1,-34.5,-47.6,,,15324,79507
+top-grt-5,almond_sfw,global route,-121.7,-42428.3,1.7,104,,17408,105059
+top-grt-6,almond_sfw,global route,-34.5,-34.5,-56.7,109,,15584,82343
+top-route-5,almond_sfw,detailed route,-22.9,-22.9,-45.6,109,0,15584,82343
+top-signoff-3,almond_sfw,sign-off (stopped),,,,,,15584,82343
+top-route-6,almond_sfw,detailed route,-27.6,-27.6,-48.2,,58,15831,84873
+top-route-7,almond_sfw,detailed route,-20.0,-20.0,-41.4,,0,15686,82054
+top-route-8,almond_sfw,detailed route,-30.2,-30.2,-52.9,,0,15795,84354
+top-signoff-4,almond_sfw,sign-off,13.8,0,12.4,,0,11961,84350

@@ -1,17 +1,17 @@
 name,figure,value
 almond_sfw,bench_wave_interval_cycles,4
-almond_sfw,cell_area_um2,13635.3
-almond_sfw,core_area_um2,116928
-almond_sfw,die_area_um2,159696
+almond_sfw,cell_area_um2,11960.8
+almond_sfw,core_area_um2,121327
+almond_sfw,die_area_um2,167151
 almond_sfw,excepted_endpoints,160
 almond_sfw,exceptions,7
-almond_sfw,hold_slack_ns,0.005435
+almond_sfw,hold_slack_ns,0.012444
 almond_sfw,period_ns,1
-almond_sfw,power_mw,241.742
-almond_sfw,setup_slack_ns,0.01615
-almond_sfw,synth_cells,58468
+almond_sfw,power_mw,239.32
+almond_sfw,setup_slack_ns,0.01375
+almond_sfw,synth_cells,59002
 almond_sfw,timed_endpoints,52927
-almond_sfw,wire_length_um,1.0691e+06
+almond_sfw,wire_length_um,987041
 sfw_bank,bench_wave_interval_cycles,4
 sfw_bank,cell_area_um2,5319.59
 sfw_bank,core_area_um2,12516.8

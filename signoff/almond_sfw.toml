@@ -1,5 +1,8 @@
 include = "signoff/almond_sfw.limits.toml"
 design = "designs/almond_sfw.json"
+# The constraint audit of the top runs on one thread and took over the
+# standard hour while other runs shared the machine (top-signoff-3)
+patience = 3
 
 [files]
 synth = "build/almond_sfw/synth/almond_sfw.v"
