@@ -72,7 +72,7 @@ Run                                    Figures                                  
                                        Worst bank crossing: setup 136.6 ps (inputs of
                                        ``u_bank3``, func slow), hold 15.7 ps (inputs of
                                        ``u_bank0``, fast)
-``target-checks``                      SLVT 0.7% bank, 8.5% top. Bank utilization        PASS
+``target-checks``                      SLVT 0.7% bank, 9.5% top. Bank utilization         PASS
                                        54.2% (54% +- 2). Top logic region 60.2% (65%
                                        at most). Channels 10.53 to 11.66 um. Every
                                        other target passes

@@ -49,3 +49,9 @@ top: ``upd_op`` register loaded every cycle   The bank reads ``upd_op`` only wit
 ============================================  =====================================================================
 
 These arguments were made by reading the RTL. None was proved by a tool.
+
+The whole sign-off of the top, top-signoff-4, drew the same mutants and gave
+29 of 30 and 15 of 20 (96.7% and 75.0%), with line and branch coverage of
+99.6% and 99.4%; its six survivors are the top's rows above. The bank's
+whole run, bank-signoff-4, gave 93.3% and 90.0%, and 100% of lines and
+branches.

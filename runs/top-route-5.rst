@@ -1,5 +1,5 @@
 top-route-5: the top on the resized bank, with supply pairs and no crosstalk buffering
-=====================================================================================
+======================================================================================
 
 The top was rebuilt from synthesis to GDS (``make gds-top``, 6 to 8 threads)
 on the views of the bank of bank-signoff-4, whose outline grew to
@@ -51,7 +51,7 @@ Figure (flow's reports)                     top-route-3   top-route-5
 ==========================================  ============  ============
 Setup WNS, func, SS (ps)                    -31.4         -22.9
 Hold WNS, func, FF (ps)                     -26.0         -27.3
-Worst path other than the feed-through (ps) +6.5          +17.0
+Worst other path (ps)                       +6.5          +17.0
 Global route overflow (tracks)              413           109
 Router markers                              0             0
 Cells                                       103,541       82,343
