@@ -12,18 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Supply pairs over the banks' centre lines
 # A bank draws its current through its M5 pin straps from the M8 straps that
-# cross them. The M8 straps therefore come in VDD and VSS pairs, a pair every
-# 2.7 um, and each bank's horizontal centre line lies midway between the two
-# straps of a pair, 0.25 um from the edge of each. The floorplan puts every
-# bank on one phase of the floorplan's 5.4 um pitch; this finds that phase by
-# query and stops if a bank is off it. The straps are 0.672 um wide, which
-# leaves the M6 landings of the stacked vias from M5 0.618 um tall, within
-# M6's width limit of 0.64 um (M6.W.2), and stand 0.5 um apart, the
-# technology's spacing for wide wires side by side. The kit's deck asks 1 um
-# between M8 edges longer than 1 um (M8.S.8), which pairs this close break,
-# as stock blocks do.
+# cross them. The M8 straps therefore come in VDD and VSS pairs, and each
+# bank's horizontal centre line lies midway between the two straps of a pair,
+# 0.5 um from the edge of each. The floorplan puts every bank on one phase of
+# the pair pitch; this finds that phase by query and stops if a bank is off
+# it. The straps are 0.672 um wide, which leaves the M6 landings of the
+# stacked vias from M5 0.618 um tall, within M6's width limit of 0.64 um
+# (M6.W.2). Two M8 edges longer than 1 um must stand 1 um apart (M8.S.8).
 set m8_width 0.672
-set m8_spacing 0.5
+set m8_spacing 1.0
 set pair_pitch $::top_floorplan(supply_pair_pitch)
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set phase {}
@@ -44,7 +41,7 @@ foreach inst [$block getInsts] {
 if {$phase eq ""} {
   utl::error FLW 971 "No bank found for the supply pairs."
 }
-puts [format "top_pdn: M8 pairs every %.2f um, the first centred %.3f um above the core's edge" [expr {$pair_pitch / 2.0}] $phase]
+puts [format "top_pdn: M8 pairs every %.2f um, the first centred %.3f um above the core's edge" $pair_pitch $phase]
 
 # Rails, local straps and the mesh
 # M1 and M2 rails rise to M5 straps, a pair every 5.4 um, and these to the M8
@@ -55,7 +52,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch [expr {$pair_pitch / 2.0}] -offset $phase
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $pair_pitch -offset $phase
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
