@@ -662,7 +662,7 @@ channel under the notch. The east strip ends the south leg.
 The floorplan script (``scripts/top_floorplan.py``) derives every coordinate
 from the bank outline ``W`` x ``H`` (160.38 x 81.27 um) and the synthesized
 top. The die keeps 1.08 um (4 rows) around the core. Every bank's centre line
-must lie on one phase of a 5.4 um pitch, twice that of the M8 supply pairs (see Power),
+must lie on one phase of the 5.4 um pitch of the M8 supply pairs (see Power),
 so the channel between banks 0 and 1 is the widest number of whole rows up to
 12 um for which ``H`` plus the channel is a multiple of 5.4 um: 10.53 um. The
 channel under the notch takes the same width. The west leg is ``W`` + 2 x
@@ -772,8 +772,8 @@ Top logic utilization (routed)              60.2%
 IR drop, VDD and VSS (top's share 2%)       2.13%, 2.20%
 ==========================================  ==================================
 
-The present grid (pairs every 2.7 um, see Power) was checked on top-route-9
-with the layout checks of the sign-off command (top-signoff-5).
+A grid with pairs every 2.7 um (see Power) passed IR drop on top-route-9 but
+missed setup (top-signoff-5), so the flow keeps the grid of top-route-8.
 
 Power
 =====
@@ -787,15 +787,14 @@ bank's power pins (28 shapes a net).
 The top grid has M1 and M2 rails, M5 straps (a pair every 5.4 um) over the
 top logic, the channels and the east strip, and the mesh on M8 and M9 (every
 21.6 um). M6 and M7 carry no straps and are left to signals. The M8 straps
-come in pairs, one of each net, 0.672 um wide with 0.5 um between them, a
-pair every 2.7 um. A bank draws its current through its M5 pin straps, and
+come in pairs, one of each net, 0.672 um wide with 1 um between them, a pair
+every 5.4 um. A bank draws its current through its M5 pin straps, and
 the sign-off command feeds it along the bank's horizontal centre line. With
 M8 straps up to 3.7 um from that line the top dropped 4.8% (top-signoff-1),
 27 mV of it along the bank's 0.12 um straps. The floorplan therefore puts
-every bank's centre line on one phase of a 5.4 um pitch, and the grid script
-finds that phase from the placed banks and centres a pair on it, so each
-centre line lies 0.25 um from the edge of a strap of either net, and within
-2 um of a second one. A check after the grid stops the floorplan if a centre
+every bank's centre line on one phase of the 5.4 um pitch, and the grid
+script finds that phase from the placed banks and centres a pair on it, so
+each centre line lies 0.5 um from the edge of a strap of either net. A check after the grid stops the floorplan if a centre
 line lies over 0.6 um from a strap of either net.
 
 Stacked vias join the M8 straps to the top's M5 straps and to the banks' M5
@@ -812,13 +811,17 @@ M8 pairs of 0.544 um every 5.4 um, M5 every 10.8 um    2.06%, 2.30%     top-sign
 M8 pairs of 0.672 um 1 um apart, M5 every 5.4 um       2.13%, 2.20%     top-signoff-4
 The same pairs 0.5 um apart                            1.96%, 2.05%     trial, record
                                                                         of top-signoff-4
-The same pairs every 2.7 um                            1.53%, 1.57%     trial, record
-                                                                        of top-signoff-4
+The same pairs every 2.7 um                            1.53%, 1.57%     top-signoff-5
 =====================================================  ===============  =============
 
 With few cuts in each 0.12 um bank strap, the current of a bank strap at the
 centre line mostly takes the nearest stack of vias, so a second strap of
-each net near the line gains more than wider straps. Pairs 0.5 um apart
+each net near the line gains more than wider straps. Pairs every 2.7 um
+passed the top's 2%, but the stacked vias under twice as many M8 straps chop
+half the M6 tracks every 5.4 um, and the routed top then missed setup by
+18.4 ps on 16 paths from the coalescer to the crossbar (top-signoff-5). The
+grid stays at pairs every 5.4 um, 1 um apart, which meets timing and misses
+the top's IR share by 0.2 points; the miss is open. Pairs 0.5 um apart
 break the deck's M8.S.8 (1 um between M8 edges longer than 1 um), which
 stock blocks break too. The sign-off command feeds each supply over the
 top's M9 straps, which are its pins.

@@ -59,3 +59,6 @@ top-route-6,almond_sfw,detailed route,-27.6,-27.6,-48.2,,58,15831,84873
 top-route-7,almond_sfw,detailed route,-20.0,-20.0,-41.4,,0,15686,82054
 top-route-8,almond_sfw,detailed route,-30.2,-30.2,-52.9,,0,15795,84354
 top-signoff-4,almond_sfw,sign-off,13.8,0,12.4,,0,11961,84350
+top-route-9,almond_sfw,detailed route,-31.6,,-51.5,,0,15738,83809
+top-signoff-5,almond_sfw,sign-off (layout checks; stopped),-18.4,-126.3,,,,15738,83809
+top-route-10,almond_sfw,detailed route,-30.2,-30.2,-52.9,,0,15795,84354
