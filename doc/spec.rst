@@ -755,9 +755,10 @@ Top logic utilization                       58.0%
 The worst placed path is the decode multiply, from ``u_decode.t2_pitch_q`` to
 the T3 partial products.
 
-The routed top of the present floorplan was signed off whole as top-route-8
-(top-signoff-4), with the figures below. Paths through the memories are
-estimates, because the memories have a typical view only.
+The whole sign-off run of the routed top of the present floorplan,
+top-route-8 (top-signoff-4), gave the figures below and missed only IR drop.
+Paths through the memories are estimates, because the memories have a
+typical view only.
 
 ==========================================  ==================================
 Figure (top-signoff-4)                      Value
