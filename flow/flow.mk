@@ -45,7 +45,9 @@ BANK_PLACED_DEF = $(BANK_REPORTS)/place/sfw_bank.def
 # break spacing to wires that are already routed.
 BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 BANK_FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-BANK_FLOW = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The open flow's goals of one call run in order (-j1), also under make -j:
+# in parallel, its floorplan started before the netlist was read.
+BANK_FLOW = timeout $(STAGE_TIMEOUT) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) BANK_OUTLINE=$(BANK_OUTLINE) \
   NUM_CORES=8 DONT_USE_CELLS='$(BANK_DONT_USE)' FILL_CELLS='$(BANK_FILL_CELLS)' $(call pnr_vars,$(BANK_SYNTH))
 

@@ -48,7 +48,9 @@ TOP_REPORTS = $(TOP_BUILD)/reports
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 TOP_FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 TOP_BANK_GDS = $(BANK_BUILD)/final/sfw_bank.gds
-TOP_FLOW = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The open flow's goals of one call run in order (-j1), also under make -j:
+# in parallel, its floorplan started before the netlist was read.
+TOP_FLOW = timeout $(STAGE_TIMEOUT) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TOP_FLOORPLAN=$(TOP_FLOORPLAN) \
   TOP_BANK_VIEWS=$(TOP_BANK_VIEWS) TOP_BANK_GDS=$(TOP_BANK_GDS) NUM_CORES=8 \
   DONT_USE_CELLS='$(TOP_DONT_USE)' FILL_CELLS='$(TOP_FILL_CELLS)' $(call pnr_vars,$(TOP_SYNTH_NETLIST))
