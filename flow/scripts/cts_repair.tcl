@@ -4,20 +4,30 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find the leaf buffers of the ungated register tree
-# Only buffers reached from clk through other buffers count, so that a
-# macro is never hung behind a clock gate.
-set nets [list [[$block findBTerm clk] getNet]]
+# Only buffers reached from clk through other buffers and inverters count, so
+# that a macro is never hung behind a clock gate. The tree builder may put a
+# pair of inverters in the trunk, so the walk counts inversions and takes only
+# leaves whose input is the clock in its true sense.
+set nets [list [list [[$block findBTerm clk] getNet] 0]]
 set leaves {}
 while {[llength $nets]} {
-  set net [lindex $nets 0]
+  lassign [lindex $nets 0] net inverted
   set nets [lrange $nets 1 end]
   foreach load [$net getITerms] {
     set inst [$load getInst]
     set master [[$inst getMaster] getName]
-    if {![$load isInputSignal] || ![string match {BUF*} $master]} continue
+    if {![$load isInputSignal]} continue
+    if {[string match {BUF*} $master]} {
+      set flip 0
+    } elseif {[string match {INV*} $master] || [string match {CKINV*} $master]} {
+      set flip 1
+    } else {
+      continue
+    }
     set output [[$inst getFirstOutput] getNet]
     if {$output eq "NULL"} continue
-    lappend nets $output
+    lappend nets [list $output [expr {$inverted ^ $flip}]]
+    if {$flip || $inverted} continue
     foreach sink [$output getITerms] {
       if {[string match SDFH* [[[$sink getInst] getMaster] getName]] && [[$sink getMTerm] getName] eq "CLK"} {
         lappend leaves $inst
