@@ -62,9 +62,17 @@ ci: lint
 	$(MAKE) --no-print-directory ci-early
 
 # Rebuild every level to GDS and sign it off
-# The command's verdict is OPEN (exit 0) while every miss is listed in
-# signoff/pending, so the own checks still run after it.
+# Each step runs even when one before it fails, so that one call reports on
+# all of them; the target then fails if any step did. The top's IR drop reads
+# the bank's power from the bank's run, so the bank goes first. After a
+# change that moves the main figures, SIGNOFF_FLAGS=--record writes them to
+# runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
+
 signoff: gds-bank views-bank gds-top
-	signoff run signoff/sfw_bank.toml -j 8 --out build/signoff/sfw_bank
-	signoff run signoff/almond_sfw.toml -j 8 --out build/signoff/almond_sfw
-	$(MAKE) --no-print-directory -j 3 xcheck scan-sim-bank scan-sim-top flat-timing target-checks
+	@status=0; \
+	signoff run signoff/sfw_bank.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/sfw_bank || status=1; \
+	signoff run signoff/almond_sfw.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/almond_sfw || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k xcheck scan-sim-bank scan-sim-top flat-timing target-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed; see the lines above"; fi; \
+	exit $$status
