@@ -62,3 +62,8 @@ top-signoff-4,almond_sfw,sign-off,13.8,0,12.4,,0,11961,84350
 top-route-9,almond_sfw,detailed route,-31.6,,-51.5,,0,15738,83809
 top-signoff-5,almond_sfw,sign-off (layout checks; stopped),-18.4,-126.3,,,,15738,83809
 top-route-10,almond_sfw,detailed route,-30.2,-30.2,-52.9,,0,15795,84354
+bank-route-5,sfw_bank,detailed route,32.2,0,11.1,551,0,6733,30097
+bank-signoff-5,sfw_bank,sign-off,41.4,0,10.8,,0,6733,30092
+top-route-11,almond_sfw,detailed route,-23.2,-23.2,-48.6,109,0,15690,83583
+top-signoff-6,almond_sfw,sign-off (IR only; banks unpowered),,,,,,,
+top-signoff-7,almond_sfw,sign-off (layout checks; banks unpowered),17.0,0,13.5,,,11855,
