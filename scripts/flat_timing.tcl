@@ -75,8 +75,9 @@ foreach line [split $annotation "\n"] {
     lappend unresolved $driver
     continue
   }
+  # Skip an output without a net, which the timer names NULL
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+  if {$net in {"" NULL} || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
   set cell [get_cells -quiet -of_objects $pin]
   if {$cell ne "" && [string match TIE* [get_property $cell ref_name]]} continue
   set level [lindex [split $driver /] 0]
