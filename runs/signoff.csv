@@ -1,27 +1,27 @@
 name,figure,value
 almond_sfw,bench_wave_interval_cycles,4
-almond_sfw,cell_area_um2,11960.8
+almond_sfw,cell_area_um2,11855.3
 almond_sfw,core_area_um2,121327
 almond_sfw,die_area_um2,167151
 almond_sfw,excepted_endpoints,160
 almond_sfw,exceptions,7
-almond_sfw,hold_slack_ns,0.012444
+almond_sfw,hold_slack_ns,0.013466
 almond_sfw,period_ns,1
-almond_sfw,power_mw,239.32
-almond_sfw,setup_slack_ns,0.01375
-almond_sfw,synth_cells,59002
+almond_sfw,power_mw,240.542
+almond_sfw,setup_slack_ns,0.01701
+almond_sfw,synth_cells,58768
 almond_sfw,timed_endpoints,52927
-almond_sfw,wire_length_um,987041
+almond_sfw,wire_length_um,1.04217e+06
 sfw_bank,bench_wave_interval_cycles,4
-sfw_bank,cell_area_um2,5319.59
+sfw_bank,cell_area_um2,5328.87
 sfw_bank,core_area_um2,12516.8
 sfw_bank,die_area_um2,13034.1
 sfw_bank,excepted_endpoints,0
 sfw_bank,exceptions,2
-sfw_bank,hold_slack_ns,0.013238
+sfw_bank,hold_slack_ns,0.010808
 sfw_bank,period_ns,1
-sfw_bank,power_mw,48.2842
-sfw_bank,setup_slack_ns,0.049561
+sfw_bank,power_mw,48.4551
+sfw_bank,setup_slack_ns,0.041376
 sfw_bank,synth_cells,22348
 sfw_bank,timed_endpoints,31814
-sfw_bank,wire_length_um,336802
+sfw_bank,wire_length_um,343784
