@@ -54,10 +54,12 @@ follows. The simulation measures every chain instead.
 Results
 =======
 
-All four targets were run on the routed bank of bank-route-4 and the routed
-top of top-route-8 (flow of commit ``6f9f3f9``), each on its final database, with
-propagated clocks. Earlier results, on the placed top and on top-route-3,
-are in the history of this file.
+All five targets ran at the end of one call of ``make signoff`` from a clean
+checkout (bank-signoff-6 and top-signoff-8), on the final databases that it
+built: the bank of bank-route-5 and the top of top-route-11, each with
+propagated clocks. The clean checkout was at commit ``0fbce6d`` for the flow
+and at ``5a8095c`` for these targets. Earlier results, on the placed top,
+top-route-3 and top-route-8, are in the history of this file.
 
 =====================================  =================================================  ======
 Run                                    Figures                                            Result
@@ -66,19 +68,25 @@ Run                                    Figures                                  
                                        inverting
 ``scan-sim-top``                       80 chains: the top's 24 and the bank's 14 in       PASS
                                        each bank, 0 faults
-``flat-timing``                        func slow: setup 27.3 ps, hold 25.0 ps. func       PASS
-                                       fast: 86.1 ps, 7.3 ps. shift slow: 4,073.6 ps,
-                                       29.4 ps. shift fast: 4,537.4 ps, 13.4 ps. TNS 0.
-                                       Worst bank crossing: setup 136.6 ps (inputs of
-                                       ``u_bank3``, func slow), hold 15.7 ps (inputs of
+``flat-timing``                        func slow: setup 3.2 ps, hold 26.9 ps. func        PASS
+                                       fast: 87.1 ps, 7.1 ps. shift slow: 4,131.9 ps,
+                                       38.4 ps. shift fast: 4,540.1 ps, 13.8 ps. TNS 0.
+                                       Worst bank crossing: setup 122.0 ps (outputs of
+                                       ``u_bank3``, func slow), hold 23.2 ps (inputs of
                                        ``u_bank0``, fast)
-``target-checks``                      SLVT 0.7% bank, 9.5% top. Bank utilization         PASS
-                                       54.2% (54% +- 2). Top logic region 60.2% (65%
+``target-checks``                      SLVT 1.2% bank, 9.8% top. Bank utilization         PASS
+                                       54.3% (54% +- 2). Top logic region 60.4% (65%
                                        at most). Channels 10.53 to 11.66 um. Every
                                        other target passes
 ``xcheck``                             222 cycles, no control output unknown after        PASS
                                        reset
 =====================================  =================================================  ======
+
+On the same databases, before commit ``5a8095c``, ``flat-timing`` failed
+although every session met timing: four unloaded outputs of this top have
+no net, and looking up the pins of the net that the timer names ``NULL``
+logged warnings that the check counts as constraints that match nothing.
+The check now passes over an output without a net.
 
 The whole design's timing comes from OpenSTA, which gives the ``rst_n`` to
 ``req_ready`` feed-through one clock arrival at both port delays, as the

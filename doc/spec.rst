@@ -575,7 +575,7 @@ face the read-merge-write logic in the 20 um channel between them.
 .. figure:: images/sfw_bank.png
    :width: 100%
 
-   The routed bank of bank-route-4, drawn from the final DEF. North is up,
+   The routed bank of bank-route-5, drawn from the final DEF. North is up,
    and the pins are along the west half of the south edge.
 
 The floorplan script sizes the outline from the synthesized netlist so that
@@ -602,7 +602,7 @@ The core takes the 2:1 shape with its height rounded up to whole rows
 (12,516.8 um2, 53.9% used when routed, 49.7% planned at placement). A margin
 of 1.08 um on each side makes the die 160.38 x 81.27 um. Utilization was
 50.1% at placement (bank-place-4), 53.6% after the clock tree (bank-cts-4)
-and 54.2% when routed (bank-route-4, and the sign-off of bank-signoff-4).
+and 54.3% when routed (bank-route-5, and the sign-off of bank-signoff-6).
 The outline before this, sized for placement alone (154.44 x 78.30 um), gave
 54.1% at placement and 58.5% when routed (bank-signoff-3).
 
@@ -631,24 +631,26 @@ half M5 tracks. From west to east they run ``scan_en`` and ``scan_in``, the upda
 port, ``ctl_*``, ``clk`` and ``rst_n``, the eviction port and ``scan_out``, so
 updates enter at the west end and evictions leave at the east end.
 
-The sign-off of the routed bank on its present outline (bank-signoff-4,
-``SIGNOFF PASS``) gave the figures below. Paths through the data macros are
-estimates, because the macros have a typical view only.
+The sign-off of the routed bank on its present outline and grid
+(bank-signoff-6, ``SIGNOFF PASS``, from a clean checkout by ``make signoff``)
+gave the figures below. Paths through the data macros are estimates, because
+the macros have a typical view only.
 
 ==========================================  ==================================
 Figure                                      Value
 ==========================================  ==================================
-Setup WNS, ``func``, SS                     +49.6 ps
-Hold WNS, ``func``, FF                      +13.2 ps
-Setup and hold WNS, ``func``, TT            +185.9 ps, +25.8 ps
-Cells, cell area without the macros         30,025, 5,320 um2
-Wire length                                 336,802 um
+Setup WNS, ``func``, SS                     +41.4 ps
+Hold WNS, ``func``, FF                      +10.8 ps
+Setup and hold WNS, ``func``, TT            +176.3 ps, +24.7 ps
+Cells, cell area without the macros         30,092, 5,329 um2
+Wire length                                 343,784 um
+IR drop, VDD and VSS (bank's share 1%)      0.67%, 0.71%
 Router markers, DRC markers                 0, 0 (DRC on 36 of 153 windows)
 ==========================================  ==================================
 
-The worst setup path runs from the flush sweep's dirty flags to an eviction
-entry's tag, and the worst hold paths are scan shifts, here between data
-registers of the merge stage.
+The worst setup path runs from the set select register of stage B0 to the
+eviction unit's count of outstanding entries, and the worst hold paths are
+scan shifts, here between the data registers of two eviction entries.
 
 Top
 ---
@@ -755,35 +757,44 @@ Top logic utilization                       58.0%
 The worst placed path is the decode multiply, from ``u_decode.t2_pitch_q`` to
 the T3 partial products.
 
-The whole sign-off run of the routed top of the present floorplan,
-top-route-8 (top-signoff-4), gave the figures below and missed only IR drop.
-Paths through the memories are estimates, because the memories have a
-typical view only.
+The whole sign-off run of the routed top of the present floorplan and grid,
+top-route-11 (top-signoff-8, from a clean checkout by ``make signoff``), gave
+the figures below and missed only one DRC rule (M4.W.3, at the vias onto the
+banks' data macros, see Power). Paths through the memories are estimates,
+because the memories have a typical view only.
 
 ==========================================  ==================================
-Figure (top-signoff-4)                      Value
+Figure (top-signoff-8)                      Value
 ==========================================  ==================================
-Setup WNS, ``func``, SS                     +13.8 ps
-Hold WNS, ``func``, FF                      +12.4 ps
-``rst_n`` to ``req_ready``, SS and FF       setup +61.3 ps, hold +18.5 ps
-Port register skew, SS (limit 50 ps)        47.1 ps
-Clock latency and register skew, SS         565 ps, 79.3 ps
-Cells (own, placed)                         84,350
-Top logic utilization (routed)              60.2%
-IR drop, VDD and VSS (top's share 2%)       2.13%, 2.20%
+Setup WNS, ``func``, SS                     +17.0 ps
+Hold WNS, ``func``, FF                      +13.5 ps
+``rst_n`` to ``req_ready``, SS and FF       setup +62.9 ps, hold +17.9 ps
+Port register skew, SS (limit 50 ps)        49.8 ps
+Clock latency and register skew, SS         564 ps, 77.7 ps
+Cells (own, placed)                         83,579
+Top logic utilization (routed)              60.4%
+IR drop, VDD and VSS (top's share 2%)       1.20%, 1.25%
 ==========================================  ==================================
-
-A grid with pairs every 2.7 um (see Power) passed IR drop on top-route-9 but
-missed setup (top-signoff-5), so the flow keeps the grid of top-route-8.
 
 Power
 =====
 
-The bank grid has M1 and M2 rails and M5 straps of 0.12 um every 5.4 um. The
-rails drop to M2 straight from the M5 straps. M4 carries no core straps,
-because they would block those stacked vias. The M5 straps cross the macros'
-horizontal M4 supply pins, with vias where they meet, and they are also the
-bank's power pins (28 shapes a net).
+The bank grid has M1 and M2 rails and M5 straps of 0.216 um every 5.4 um.
+The rails drop to M2 straight from the M5 straps, through stacks of two
+columns of cuts. M4 carries no core straps, because they would block those
+stacked vias. The M5 straps cross the macros' horizontal M4 supply pins, with
+vias where they meet, and they are also the bank's power pins (29 shapes for
+VDD, 30 for VSS). The straps are as wide as they are for the top's sake (see
+below), and 0.216 um is the next width above 0.12 um that the grid generator
+accepts on M5.
+
+At that width the grid generator joins the straps to the macros' 96 nm tall
+M4 supply pins with the kit's wide power via, whose M4 landing covers the
+whole pin. The macros have no layout, so that landing is the only M4 there,
+and a height of 96 nm, an even multiple of M4's 24 nm minimum width, breaks
+rule M4.W.3 (733 markers in the top's run, top-signoff-8). The vias onto the
+macro pins need an M4 landing whose height is an odd multiple of 24 nm. This
+is open.
 
 The top grid has M1 and M2 rails, M5 straps (a pair every 5.4 um) over the
 top logic, the channels and the east strip, and the mesh on M8 and M9 (every
@@ -813,19 +824,24 @@ M8 pairs of 0.672 um 1 um apart, M5 every 5.4 um       2.13%, 2.20%     top-sign
 The same pairs 0.5 um apart                            1.96%, 2.05%     trial, record
                                                                         of top-signoff-4
 The same pairs every 2.7 um                            1.53%, 1.57%     top-signoff-5
+Pairs every 5.4 um, 1 um apart, bank straps 0.216 um   1.20%, 1.25%     top-signoff-8
 =====================================================  ===============  =============
 
-With few cuts in each 0.12 um bank strap, the current of a bank strap at the
-centre line mostly takes the nearest stack of vias, so a second strap of
-each net near the line gains more than wider straps. Pairs every 2.7 um
-passed the top's 2%, but the stacked vias under twice as many M8 straps chop
-half the M6 tracks every 5.4 um, and the routed top then missed setup by
-18.4 ps on 16 paths from the coalescer to the crossbar (top-signoff-5). The
-grid stays at pairs every 5.4 um, 1 um apart, which meets timing and misses
-the top's IR share by 0.2 points; the miss is open. Pairs 0.5 um apart
-break the deck's M8.S.8 (1 um between M8 edges longer than 1 um), which
-stock blocks break too. The sign-off command feeds each supply over the
-top's M9 straps, which are its pins.
+The command's segment currents on top-signoff-4 showed where the rest of the
+drop lay. Each 0.12 um bank strap carried 2.4 mA for 0.56 um from the centre
+line to the nearest stack of vias, about 5 mV, and the single column of cuts
+in each stack took about 6 mV more. Pairs every 2.7 um passed the top's 2%,
+but the stacked vias under twice as many M8 straps chop half the M6 tracks
+every 5.4 um, and the routed top then missed setup by 18.4 ps on 16 paths
+from the coalescer to the crossbar (top-signoff-5). Pairs 0.5 um apart break
+the deck's M8.S.8 (1 um between M8 edges longer than 1 um), which stock
+blocks break too. The bank's straps were therefore widened to 0.216 um,
+which cuts the resistance of that run by a factor of 1.8 and puts three
+columns of cuts into each stack (8 x 3 on V5 and V6, 9 x 3 on V7), with the
+top's grid unchanged. The top then dropped 1.20%
+and 1.25% (top-signoff-8). The sign-off command feeds each supply over the
+top's M9 straps, which are its pins, and counts each bank with the power of
+the bank's own passing run.
 
 Static IR drop is limited to 3% a rail, 21 mV at the 0.70 V of the typical
 corner on which the sign-off command analyses it. The bank takes 1% (7 mV)

@@ -67,3 +67,5 @@ bank-signoff-5,sfw_bank,sign-off,41.4,0,10.8,,0,6733,30092
 top-route-11,almond_sfw,detailed route,-23.2,-23.2,-48.6,109,0,15690,83583
 top-signoff-6,almond_sfw,sign-off (IR only; banks unpowered),,,,,,,
 top-signoff-7,almond_sfw,sign-off (layout checks; banks unpowered),17.0,0,13.5,,,11855,
+bank-signoff-6,sfw_bank,sign-off,41.4,0,10.8,,0,6733,30092
+top-signoff-8,almond_sfw,sign-off,17.0,0,13.5,,733,11855,83579
