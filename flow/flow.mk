@@ -84,7 +84,7 @@ $(BANK_OUTLINE): $(BANK_SYNTH) $(PROJECT_DIR)/scripts/bank_outline.py $(PROJECT_
 
 $(BANK_STAMPS)/floorplan: $(BANK_SYNTH) $(BANK_OUTLINE) FORCE
 	@$(STAMP) $@ $(BANK_SYNTH) $(BANK_OUTLINE) $(BANK_FLOW_SDC) \
-	  $(addprefix $(BANK_HOOKS)/,bank_pins.tcl scan_swap.tcl bank_macros.tcl bank_pdn.tcl) \
+	  $(addprefix $(BANK_HOOKS)/,bank_pins.tcl scan_swap.tcl bank_macros.tcl bank_pdn.tcl bank_macro_vias.tcl) \
 	  --config $(BANK_CONFIG):Design,Data\ macros,Corners,Floorplan
 
 $(BANK_RESULTS)/2_floorplan.odb: $(BANK_STAMPS)/floorplan

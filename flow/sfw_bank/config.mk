@@ -36,6 +36,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(BANK_SCRIPTS)/bank_pdn.tcl
+export POST_PDN_TCL = $(BANK_SCRIPTS)/bank_macro_vias.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
