@@ -792,9 +792,10 @@ At that width the grid generator joins the straps to the macros' 96 nm tall
 M4 supply pins with the kit's wide power via, whose M4 landing covers the
 whole pin. The macros have no layout, so that landing is the only M4 there,
 and a height of 96 nm, an even multiple of M4's 24 nm minimum width, breaks
-rule M4.W.3 (733 markers in the top's run, top-signoff-8). The vias onto the
-macro pins need an M4 landing whose height is an odd multiple of 24 nm. This
-is open.
+rule M4.W.3 (733 markers in the top's run, top-signoff-8). A hook after the
+bank's grid therefore replaces each via with an M4 landing of an even
+multiple of 24 nm by one bar cut under landings 72 nm tall, inside the pin
+(bank-route-6). No run of the top has checked it yet.
 
 The top grid has M1 and M2 rails, M5 straps (a pair every 5.4 um) over the
 top logic, the channels and the east strip, and the mesh on M8 and M9 (every

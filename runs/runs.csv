@@ -69,3 +69,6 @@ top-signoff-6,almond_sfw,sign-off (IR only; banks unpowered),,,,,,,
 top-signoff-7,almond_sfw,sign-off (layout checks; banks unpowered),17.0,0,13.5,,,11855,
 bank-signoff-6,sfw_bank,sign-off,41.4,0,10.8,,0,6733,30092
 top-signoff-8,almond_sfw,sign-off,17.0,0,13.5,,733,11855,83579
+bank-route-6,sfw_bank,detailed route,54.6,0,12.9,490,0,6803,30455
+bank-signoff-7,sfw_bank,sign-off (ir lvs grid drc only),,,,,0,,
+bank-signoff-8,sfw_bank,sign-off (drc only; seed 7),,,,,0,,
