@@ -5,7 +5,8 @@ ifeq ($(filter %/tools/tools.mk tools/tools.mk,$(MAKEFILE_LIST)),)
 include $(PROJECT_DIR)/tools/tools.mk
 endif
 
-FLOW_HOME ?= /opt/orfs/flow
+# Pass the open flow's location on, since the synthesis script reads it too
+export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 STAGE_TIMEOUT ?= 5400
