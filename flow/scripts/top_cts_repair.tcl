@@ -128,7 +128,24 @@ dict for {name gate} $gates {
   $clock_pin connect $upper
   puts "top_cts_repair: clock gate $name moved from [$feed getName] to [$upper getName]"
 }
-puts "top_cts_repair: [dict size $late] registers late, [dict size $gates] clock gates moved, $ungated late port registers without a gate"
+
+# Remove the buffers left without a load
+# A buffer whose every gate moved up would otherwise stay as a dangling leaf.
+set removed 0
+dict for {name gate} $gates {
+  set upper [[$gate findITerm CLK] getNet]
+  foreach load [$upper getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+    puts "top_cts_repair: removed [$inst getName], which drove nothing"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "top_cts_repair: [dict size $late] registers late, [dict size $gates] clock gates moved, $removed buffers removed, $ungated late port registers without a gate"
 
 # Re-read the constraints against the changed tree
 read_sdc $::env(TOP_SDC)
