@@ -96,7 +96,7 @@ $(BANK_RESULTS)/2_floorplan.odb: $(BANK_STAMPS)/floorplan
 place-bank: $(BANK_REPORTS)/place/verdict
 
 $(BANK_STAMPS)/place: $(BANK_RESULTS)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(BANK_STAMPS)/floorplan $(BANK_HOOKS)/scan_stitch.tcl --config $(BANK_CONFIG):Placement
+	@$(STAMP) $@ $(BANK_STAMPS)/floorplan $(BANK_HOOKS)/scan_stitch.tcl $(BANK_HOOKS)/bank_spares.tcl --config $(BANK_CONFIG):Placement
 
 $(BANK_RESULTS)/3_place.odb: $(BANK_STAMPS)/place
 	@echo "place-bank: global placement, scan chains, repair and legalization"

@@ -41,6 +41,8 @@ export POST_PDN_TCL = $(BANK_SCRIPTS)/bank_macro_vias.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_SCRIPTS)/scan_stitch.tcl
+# The spare cells serve a metal-only change at the eviction port.
+export POST_GLOBAL_PLACE_TCL = $(BANK_SCRIPTS)/bank_spares.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(BANK_SCRIPTS)/cts_prepare.tcl
