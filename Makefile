@@ -10,13 +10,14 @@ include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
 -include flow/top.mk
+include flow/eco.mk
 include scripts/signoff.mk
 -include model/model.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/almond_sfw.json"))["files"]))')
 MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: help lint xcheck ci ci-function ci-function-bank ci-function-top ci-flow ci-early signoff
+.PHONY: help lint xcheck ci ci-function ci-function-bank ci-function-top ci-flow ci-early signoff signoff-eco
 
 help:
 	@echo "make lint      lint the RTL"
@@ -61,18 +62,35 @@ ci: lint
 	$(MAKE) -j 3 --no-print-directory ci-function-bank ci-function-top ci-flow
 	$(MAKE) --no-print-directory ci-early
 
-# Rebuild every level to GDS and sign it off
+# Rebuild every level to GDS and sign it off, the ECO too
 # Each step runs even when one before it fails, so that one call reports on
 # all of them; the target then fails if any step did. The top's IR drop reads
 # the bank's power from the bank's run, so the bank goes first. After a
 # change that moves the main figures, SIGNOFF_FLAGS=--record writes them to
 # runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OWN_CHECKS = xcheck scan-sim-bank scan-sim-top flat-timing target-checks
 
 signoff: gds-bank views-bank gds-top
 	@status=0; \
 	signoff run signoff/sfw_bank.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/sfw_bank || status=1; \
 	signoff run signoff/almond_sfw.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/almond_sfw || status=1; \
-	$(MAKE) --no-print-directory -j 3 -k xcheck scan-sim-bank scan-sim-top flat-timing target-checks || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k $(SIGNOFF_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed; see the lines above"; fi; \
+	exit $$status
+
+# The ECO's own checks read its databases and its patched RTL
+SIGNOFF_ECO_INPUTS = SIGNOFF_BUILD=$(ECO_BUILD)/owncheck XCHECK_BUILD=$(ECO_BUILD)/xcheck \
+  RTL_FILES="$(subst rtl/,$(ECO_SRC)/rtl/,$(RTL_FILES))" \
+  SIGNOFF_BANK_NETLIST=$(ECO_BANK_FINAL)/sfw_bank.v SIGNOFF_BANK_DEF=$(ECO_BANK_FINAL)/sfw_bank.def \
+  SIGNOFF_BANK_SPEF=$(ECO_BANK_FINAL)/sfw_bank.spef SIGNOFF_TOP_NETLIST=$(ECO_TOP_FINAL)/almond_sfw.v \
+  SIGNOFF_TOP_SPEF=$(ECO_TOP_FINAL)/almond_sfw.spef SIGNOFF_TOP_DEF=$(ECO_TOP_FINAL)/almond_sfw.def
+
+signoff-eco: eco
+	@status=0; \
+	signoff run signoff/sfw_bank_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/sfw_bank_eco || status=1; \
+	signoff run signoff/almond_sfw_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/almond_sfw_eco || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k $(SIGNOFF_ECO_INPUTS) $(SIGNOFF_OWN_CHECKS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-eco: a step failed; see the lines above"; fi; \
 	exit $$status

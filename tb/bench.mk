@@ -16,13 +16,16 @@ MODEL := model/sfw_model.py
 .PHONY: bench bench-build bench-files model-check model-cases
 
 # List the sources once, for any simulator that reads a file list
-$(BENCH_BUILD)/bench.f: $(BENCH_RTL) $(BENCH_SOURCES)
+# The list is rewritten only when it changes, so that another set of sources
+# rebuilds the bench and the same set does not.
+$(BENCH_BUILD)/bench.f: $(BENCH_RTL) $(BENCH_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_SOURCES)) > $@
+	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_SOURCES)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 bench-files: $(BENCH_BUILD)/bench.f
 
-$(BENCH_BINARY): $(BENCH_BUILD)/bench.f
+$(BENCH_BINARY): $(BENCH_BUILD)/bench.f $(BENCH_RTL) $(BENCH_SOURCES)
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_OBJ) -f $(BENCH_BUILD)/bench.f > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }

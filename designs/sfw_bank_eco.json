@@ -1,0 +1,80 @@
+{
+  "top": "sfw_bank",
+  "files": [
+    "build/eco/src/rtl/sfw_pkg.sv",
+    "build/eco/src/rtl/sfw_regfile_128x64.sv",
+    "build/eco/src/rtl/sfw_bank_tags.sv",
+    "build/eco/src/rtl/sfw_bank_merge.sv",
+    "build/eco/src/rtl/sfw_bank_evict.sv",
+    "build/eco/src/rtl/sfw_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "almond_sfw_tb",
+    "files": [
+      "build/eco/src/rtl/sfw_ram_128x64.sv",
+      "build/eco/src/rtl/sfw_ram_64x256.sv",
+      "build/eco/src/rtl/sfw_ingress.sv",
+      "build/eco/src/rtl/sfw_desc_table.sv",
+      "build/eco/src/rtl/sfw_decode.sv",
+      "build/eco/src/rtl/sfw_coalesce.sv",
+      "build/eco/src/rtl/sfw_xbar.sv",
+      "build/eco/src/rtl/sfw_wbq.sv",
+      "build/eco/src/rtl/sfw_l2_out.sv",
+      "build/eco/src/rtl/almond_sfw.sv",
+      "build/eco/src/tb/sfw_tb_pkg.sv",
+      "build/eco/src/tb/almond_sfw_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=same_word",
+      "+test=evict_pressure",
+      "+test=flush",
+      "+test=descriptor",
+      "+test=decode_limits",
+      "+test=overflow",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sfw_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sfw_bank/config.mk",
+    "sdc": [
+      "constraints/sfw_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_wave_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
