@@ -51,6 +51,18 @@ run time. The floorplan check's own scan walk is not run on the final bank,
 because hold repair put longer strings of buffers into the chains than it
 follows. The simulation measures every chain instead.
 
+The ECO
+=======
+
+``make owncheck-eco`` runs the same five targets on the ECO's databases
+(``build/eco/sfw_bank/final`` and ``build/eco/almond_sfw/final``), with the
+four-state check on the patched RTL, and adds ``make bench-eco``. That target
+runs the eleven testbench runs on the patched RTL and testbench, then the
+patched testbench on the frozen RTL, which must fail on a word enable that is
+high for an identity word. The chain tables are the frozen ones, because the
+ECO does not touch the chains. ``make signoff-eco`` runs these checks after
+the sign-off command on both levels of the ECO.
+
 Results
 =======
 

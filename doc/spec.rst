@@ -495,7 +495,7 @@ Setting                       Value
 ``shift``                     10 ns (100 MHz scan shift), ``scan_en`` high, ``rst_n`` high
 Uncertainty                   30 ps setup, 10 ps hold, at all corners and in both modes
 On-chip variation             5% on cells and nets
-Bank clock latency            289 ps at SS, skew 47.7 ps, port skew 22.2 ps (bank-signoff-2)
+Bank clock latency            289.2 ps mean at SS, port skew 23.5 ps (bank-signoff-9)
 Top clock tree                not built yet, so the top's latency, skew and hold are not measured
 ============================  ================================================================
 
@@ -575,7 +575,7 @@ face the read-merge-write logic in the 20 um channel between them.
 .. figure:: images/sfw_bank.png
    :width: 100%
 
-   The routed bank of bank-route-5, drawn from the final DEF. North is up,
+   The routed bank of bank-route-7, drawn from the final DEF. North is up,
    and the pins are along the west half of the south edge.
 
 The floorplan script sizes the outline from the synthesized netlist so that
@@ -602,7 +602,8 @@ The core takes the 2:1 shape with its height rounded up to whole rows
 (12,516.8 um2, 53.9% used when routed, 49.7% planned at placement). A margin
 of 1.08 um on each side makes the die 160.38 x 81.27 um. Utilization was
 50.1% at placement (bank-place-4), 53.6% after the clock tree (bank-cts-4)
-and 54.3% when routed (bank-route-5, and the sign-off of bank-signoff-6).
+and 54.3% when routed (bank-route-5, and the sign-off of bank-signoff-6),
+54.1% with the spare cells (bank-signoff-9).
 The outline before this, sized for placement alone (154.44 x 78.30 um), gave
 54.1% at placement and 58.5% when routed (bank-signoff-3).
 
@@ -631,26 +632,27 @@ half M5 tracks. From west to east they run ``scan_en`` and ``scan_in``, the upda
 port, ``ctl_*``, ``clk`` and ``rst_n``, the eviction port and ``scan_out``, so
 updates enter at the west end and evictions leave at the east end.
 
-The sign-off of the routed bank on its present outline and grid
-(bank-signoff-6, ``SIGNOFF PASS``, from a clean checkout by ``make signoff``)
+The sign-off of the routed bank on its present outline, grid and spare cells
+(bank-signoff-9, ``SIGNOFF PASS``, from a clean checkout by ``make signoff``)
 gave the figures below. Paths through the data macros are estimates, because
 the macros have a typical view only.
 
 ==========================================  ==================================
 Figure                                      Value
 ==========================================  ==================================
-Setup WNS, ``func``, SS                     +41.4 ps
-Hold WNS, ``func``, FF                      +10.8 ps
-Setup and hold WNS, ``func``, TT            +176.3 ps, +24.7 ps
-Cells, cell area without the macros         30,092, 5,329 um2
-Wire length                                 343,784 um
-IR drop, VDD and VSS (bank's share 1%)      0.67%, 0.71%
+Setup WNS, ``func``, SS                     +38.6 ps
+Hold WNS, ``func``, FF                      +12.1 ps
+Setup and hold WNS, ``func``, TT            +184.7 ps, +23.1 ps
+Cells, cell area without the macros         29,901, 5,304 um2
+Wire length                                 334,639 um
+IR drop, VDD and VSS (bank's share 1%)      0.67%, 0.70%
 Router markers, DRC markers                 0, 0 (DRC on 36 of 153 windows)
 ==========================================  ==================================
 
-The worst setup path runs from the set select register of stage B0 to the
-eviction unit's count of outstanding entries, and the worst hold paths are
-scan shifts, here between the data registers of two eviction entries.
+The worst setup path runs from the tag sweep's set select register to the
+tag register of an eviction entry. The worst hold path at FF runs from
+``evc_ready`` to the eviction output's valid register, and at SS it is a scan
+shift between two data registers of the merge stages.
 
 Top
 ---
@@ -933,13 +935,32 @@ ECO
 
 After sign-off the L2 side needs to see which words of a line were written.
 The ECO drives ``evc_word_en`` from each word's written bit instead of tying it
-high, so unwritten words never reach L2. The written bit is already held in
-the eviction output register and spare cells sit near the eviction port, so
-the change is a small rewiring on the routed bank database. It changes the one
-bank master, so all four instances take it. The bank's outline, pins and macro
-placement stay as they are.
+high, so unwritten words never reach L2. It changes the one bank master, so
+all four instances take it. The bank's outline, pins and macro placement stay
+as they are, and so does the top's own layout.
 
-The top already carries ``evc_word_en`` through the assembly registers and the
-queue to ``l2_word_en``, so its logic does not change. It is re-timed and
-re-assembled with the changed bank. The frozen design's RTL and scripts stay
-as they are, and the RTL change is kept as a patch applied to a copy.
+The written bit is already held in the eviction output register
+(``u_evict.evc_written_q``), where it selects the identity value for an
+unwritten word. Its scan flop has only an inverted output, so the change
+needs one inverter. The frozen bank carries a group of ten spare gates
+(two each of inverters, buffers, NAND2 and NOR2, one AO22 and one XNOR2),
+with a tie-low cell on their inputs, placed after global placement beside
+the ``evc_word_en`` pin and marked dont-touch.
+
+The change is made in metal on the routed bank. The first spare inverter
+takes its input from the register's inverted output and drives
+``evc_word_en``. The tie-high cell that drove the pin stays where it is, with
+its output open, so that every cell keeps its place and no base layer
+changes. Only the three nets whose pins changed are routed again. The top
+already carries ``evc_word_en`` through the assembly registers and the queue
+to ``l2_word_en``, so its logic does not change. Its final report and GDS are
+written again with the changed bank's views and GDS.
+
+The frozen design's RTL and scripts stay as they are. The RTL and testbench
+change is a patch, which make applies to a copy. The changed testbench
+checks every L2 word enable against its word, by the rule of the interface
+specification (L2 port), and must fail on the frozen RTL. Each level of
+the ECO has its own sign-off configuration with the frozen design's limits, a
+frozen table that names what must not change, and goals on the size of the
+change (no cell added or moved, at most three nets routed again in the bank,
+none at the top).
