@@ -17,14 +17,15 @@ include scripts/signoff.mk
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/almond_sfw.json"))["files"]))')
 MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: help lint xcheck ci ci-function ci-function-bank ci-function-top ci-flow ci-early signoff signoff-eco
+.PHONY: help lint xcheck ci ci-function ci-function-bank ci-function-top ci-flow ci-early signoff signoff-eco owncheck-eco
 
 help:
 	@echo "make lint      lint the RTL"
 	@echo "make bench     run the testbench on the RTL"
 	@echo "make model     run the protocol model check (outside CI)"
 	@echo "make ci        what CI runs on every landing"
-	@echo "make signoff   rebuild every level to GDS and run the sign-off and own checks"
+	@echo "make signoff   rebuild every level to GDS and run the sign-off and own checks, the ECO too"
+	@echo "make eco       apply the ECO to the routed bank and rebuild the top's GDS with it"
 
 # Lint the RTL
 lint:
@@ -91,6 +92,9 @@ signoff-eco: eco
 	@status=0; \
 	signoff run signoff/sfw_bank_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/sfw_bank_eco || status=1; \
 	signoff run signoff/almond_sfw_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/almond_sfw_eco || status=1; \
-	$(MAKE) --no-print-directory -j 3 -k $(SIGNOFF_ECO_INPUTS) $(SIGNOFF_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory owncheck-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff-eco: a step failed; see the lines above"; fi; \
 	exit $$status
+
+owncheck-eco:
+	$(MAKE) --no-print-directory -j 3 -k $(SIGNOFF_ECO_INPUTS) $(SIGNOFF_OWN_CHECKS) bench-eco
