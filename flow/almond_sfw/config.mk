@@ -52,12 +52,14 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/top_dont_use.tcl
 # left free to spend skew on the data paths: a bound on skew or a tree built
 # without timing came out deeper, with more skew and slower edges. Clock
 # gates of port registers that arrive more than TOP_PORT_SKEW_LIMIT (ps)
-# after the mean are then hung one level higher.
+# after the mean are then hung one level higher. The limit stands 15 ps under
+# the sign-off's 50 ps, because the routed tree came out up to 7 ps later
+# than this stage's estimate (51.8 ps on top-signoff-9 with 45 here).
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
-export TOP_PORT_SKEW_LIMIT = 45
+export TOP_PORT_SKEW_LIMIT = 35
 
 # Routing
 # Signals stay on M2 to M7. M8 and M9 carry the power mesh.
