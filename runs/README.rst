@@ -14,3 +14,9 @@ route stage, and DRC the markers that the detailed router leaves. Both count
 only once the design is routed.
 
 Each run that decided something has a record here, named after its run.
+
+At a routed top the stage's own timer gives the ``rst_n`` to ``req_ready``
+feed-through the late arrival of its reference clock pin at one end and the
+early one at the other, so the routed rows of the top show that path's
+negative slack. The sign-off rows, which take one arrival, give the design's
+figures. The ECO row has no slack of its own; its sign-off rows give it.

@@ -72,3 +72,11 @@ top-signoff-8,almond_sfw,sign-off,17.0,0,13.5,,733,11855,83579
 bank-route-6,sfw_bank,detailed route,54.6,0,12.9,490,0,6803,30455
 bank-signoff-7,sfw_bank,sign-off (ir lvs grid drc only),,,,,0,,
 bank-signoff-8,sfw_bank,sign-off (drc only; seed 7),,,,,0,,
+bank-route-7,sfw_bank,detailed route,19.0,0,12.0,352,0,6709,29906
+bank-signoff-9,sfw_bank,sign-off,38.6,0,12.1,,0,6709,29901
+top-route-12,almond_sfw,detailed route,-29.7,-29.7,-46.4,220,0,15792,83613
+top-signoff-9,almond_sfw,sign-off,19.9,0,13.7,,0,11957,83609
+bank-eco-1,sfw_bank,ECO on the routed bank,,,,,0,6709,29906
+bank-eco-signoff-1,sfw_bank,sign-off (record missing),38.6,0,12.1,,0,6709,29901
+bank-eco-signoff-2,sfw_bank,sign-off,38.6,0,12.1,,0,6709,29901
+top-route-13,almond_sfw,detailed route,-30.4,-30.4,-46.9,214,0,15872,84834
