@@ -496,7 +496,7 @@ Setting                       Value
 Uncertainty                   30 ps setup, 10 ps hold, at all corners and in both modes
 On-chip variation             5% on cells and nets
 Bank clock latency            289.2 ps mean at SS, port skew 23.5 ps (bank-signoff-9)
-Top clock tree                not built yet, so the top's latency, skew and hold are not measured
+Top clock latency             580 ps mean at SS, register skew 75.8 ps (top-signoff-9)
 ============================  ================================================================
 
 The top reads the timing views that the bank flow writes from the routed bank,
@@ -556,7 +556,9 @@ East strip to the L2 pins                     10.8 um of port rows              
 ============================================  =====================================  ============
 
 Flat timing across both levels, with the parasitics of all four banks, is
-reported per route. It needs the routed top and is not measured yet.
+reported per bank and direction by ``make flat-timing`` (Project's own
+checks). On top-route-12 the tightest crossing at SS was an output of
+``u_bank0`` with 71.6 ps of setup to spare.
 
 Floorplan
 =========
@@ -760,21 +762,22 @@ The worst placed path is the decode multiply, from ``u_decode.t2_pitch_q`` to
 the T3 partial products.
 
 The whole sign-off run of the routed top of the present floorplan and grid,
-top-route-11 (top-signoff-8, from a clean checkout by ``make signoff``), gave
-the figures below and missed only one DRC rule (M4.W.3, at the vias onto the
-banks' data macros, see Power). Paths through the memories are estimates,
+top-route-12 (top-signoff-9, from a clean checkout), gave the figures below.
+It missed one item, the port register skew at SS, by 1.8 ps. The tree step's
+hook now hangs the clock gates of port registers higher from 35 ps late
+instead of 45 ps (top-route-13). Paths through the memories are estimates,
 because the memories have a typical view only.
 
 ==========================================  ==================================
-Figure (top-signoff-8)                      Value
+Figure (top-signoff-9)                      Value
 ==========================================  ==================================
-Setup WNS, ``func``, SS                     +17.0 ps
-Hold WNS, ``func``, FF                      +13.5 ps
-``rst_n`` to ``req_ready``, SS and FF       setup +62.9 ps, hold +17.9 ps
-Port register skew, SS (limit 50 ps)        49.8 ps
-Clock latency and register skew, SS         564 ps, 77.7 ps
-Cells (own, placed)                         83,579
-Top logic utilization (routed)              60.4%
+Setup WNS, ``func``, SS                     +19.9 ps
+Hold WNS, ``func``, FF                      +13.7 ps
+``rst_n`` to ``req_ready``, SS and FF       setup +58.4 ps, hold +20.4 ps
+Port register skew, SS (limit 50 ps)        51.8 ps
+Clock latency and register skew, SS         580 ps, 75.8 ps
+Cells (own, placed)                         83,609
+Top logic utilization (routed)              61.0%
 IR drop, VDD and VSS (top's share 2%)       1.20%, 1.25%
 ==========================================  ==================================
 
@@ -797,7 +800,8 @@ and a height of 96 nm, an even multiple of M4's 24 nm minimum width, breaks
 rule M4.W.3 (733 markers in the top's run, top-signoff-8). A hook after the
 bank's grid therefore replaces each via with an M4 landing of an even
 multiple of 24 nm by one bar cut under landings 72 nm tall, inside the pin
-(bank-route-6). No run of the top has checked it yet.
+(bank-route-6). The next run of the top found no marker of the rule in its
+340 windows (top-signoff-9).
 
 The top grid has M1 and M2 rails, M5 straps (a pair every 5.4 um) over the
 top logic, the channels and the east strip, and the mesh on M8 and M9 (every
@@ -863,12 +867,13 @@ from those pins to the cell.
    ======================  =========  =====  ==========
 
 On the sustained workload at TT the bank takes an estimated 48.4 mW
-(bank-signoff-2). Of that, 42.6 mW is the five data macros, 27.6 mW from their
+(bank-signoff-9). Of that, 42.6 mW is the five data macros, 27.6 mW from their
 Liberty view and 15 mW from the table above, and 5.7 mW is the cells. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. The bank's static IR drop rests on that power and is an estimate too,
-0.67% on VDD (4.71 mV) and 0.82% on VSS (5.77 mV) against its 1%
-(bank-signoff-2). The top's power and IR drop are not measured yet.
+0.67% on VDD (4.66 mV) and 0.70% on VSS (4.90 mV) against its 1%
+(bank-signoff-9). The top with its four banks takes an estimated 240.2 mW
+and drops 1.20% on VDD and 1.25% on VSS against its 2% (top-signoff-9).
 
 Size
 ====
