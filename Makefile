@@ -97,4 +97,4 @@ signoff-eco: eco
 	exit $$status
 
 owncheck-eco:
-	$(MAKE) --no-print-directory -j 3 -k $(SIGNOFF_ECO_INPUTS) $(SIGNOFF_OWN_CHECKS) bench-eco
+	$(MAKE) --no-print-directory -j 3 -k $(SIGNOFF_ECO_INPUTS) $(SIGNOFF_OWN_CHECKS) bench-eco lint
