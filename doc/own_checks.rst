@@ -56,7 +56,7 @@ The ECO
 
 ``make owncheck-eco`` runs the same five targets on the ECO's databases
 (``build/eco/sfw_bank/final`` and ``build/eco/almond_sfw/final``), with the
-four-state check on the patched RTL, and adds ``make bench-eco``. That target
+four-state check and the lint on the patched RTL, and adds ``make bench-eco``. That target
 runs the eleven testbench runs on the patched RTL and testbench, then the
 patched testbench on the frozen RTL, which must fail on a word enable that is
 high for an identity word. The chain tables are the frozen ones, because the
