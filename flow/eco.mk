@@ -123,6 +123,8 @@ $(ECO_TOP_FINAL)/almond_sfw.gds: $(ECO_TOP_RESULTS)/6_final.gds
 	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_FINAL)/almond_sfw.v
 	cp $(ECO_TOP_RESULTS)/6_final.spef $(ECO_TOP_FINAL)/almond_sfw.spef
 	cp $< $@
+	@echo "eco-top: the top's layout must be the frozen one"
+	cmp $(ECO_TOP_FINAL)/almond_sfw.def $(TOP_FINAL)/almond_sfw.def
 	@echo "eco-top: wrote $(ECO_TOP_FINAL)"
 
 # Testbench on the changed RTL

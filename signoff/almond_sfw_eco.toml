@@ -61,11 +61,14 @@ reason = "the bank chains run from these ports straight to the banks' scan input
 [power]
 workload = "test=workload"
 
-# The top's own layout is the frozen one; only the banks inside it changed
+# The top's own layout is the frozen one; only the banks inside it changed.
+# The command refuses a start layout that equals the final one, which is what
+# an ECO inside the banks leaves at the top, so the start is the frozen top's
+# netlist; make eco-top compares the two DEFs byte for byte.
 [frozen]
-start = "build/almond_sfw/final/almond_sfw.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the ECO changes the bank master in metal only, so the top's netlist, placement and wiring stay as they were"
+start = "build/almond_sfw/final/almond_sfw.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the ECO changes the bank master in metal only, so the top's netlist, clock tree and layout stay as they were"
 
 # Change size
 [[goal]]

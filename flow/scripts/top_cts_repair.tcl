@@ -95,31 +95,58 @@ set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only
   [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
 set port_registers [lsort -unique [lmap cell $port_cells { get_full_name $cell }]]
 
-# Hang their clock gates one level higher
-# Each gate takes its clock from the input of the buffer that fed it, which
-# saves that buffer's delay for every register behind the gate.
-set gates {}
-set ungated 0
-foreach name $port_registers {
-  if {![dict exists $late $name]} continue
-  set net [[[$block findInst $name] findITerm CLK] getNet]
-  set gate ""
-  while {$net ne "NULL" && $gate eq ""} {
+# Find the clock gate of every port register
+proc port_register_gate {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { return "" }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} { return "" }
+  set net [$clock_pin getNet]
+  while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      set gate $inst
-    } else {
-      set net [[$inst findITerm A] getNet]
+      return $inst
     }
+    set net [[$inst findITerm A] getNet]
   }
+  return ""
+}
+set port_gates {}
+set gates {}
+set ungated 0
+foreach name $port_registers {
+  set gate [port_register_gate $block $name]
+  if {$gate ne ""} {
+    dict set port_gates [$gate getName] $gate
+  }
+  if {![dict exists $late $name]} continue
   if {$gate eq ""} {
     incr ungated
   } else {
     dict set gates [$gate getName] $gate
   }
 }
+
+# Take the other port gates of the same leaves along
+# A gate left alone on a leaf buffer is reached by a long wire once the others
+# have moved, and its registers arrived 113 ps after the ports' reference
+# register at FF once routed (top-signoff-10).
+set leaves {}
+dict for {name gate} $gates {
+  dict set leaves [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst] 1
+}
+dict for {name gate} $port_gates {
+  set feed [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$feed ne "NULL" && [dict exists $leaves [$feed getInst]]} {
+    dict set gates $name $gate
+  }
+}
+
+# Hang the gates one level higher
+# Each gate takes its clock from the input of the buffer that fed it, which
+# saves that buffer's delay for every register behind the gate.
 dict for {name gate} $gates {
   set clock_pin [$gate findITerm CLK]
   set feed [[[$clock_pin getNet] getFirstOutput] getInst]
