@@ -67,11 +67,12 @@ Results
 =======
 
 All five targets ran at the end of one call of ``make signoff`` from a clean
-checkout (bank-signoff-6 and top-signoff-8), on the final databases that it
-built: the bank of bank-route-5 and the top of top-route-11, each with
-propagated clocks. The clean checkout was at commit ``0fbce6d`` for the flow
-and at ``5a8095c`` for these targets. Earlier results, on the placed top,
-top-route-3 and top-route-8, are in the history of this file.
+checkout of commit ``e6a5a1a`` (bank-signoff-9, top-signoff-9), on the final
+databases that it built: the bank of bank-route-7 and the top of top-route-12,
+each with propagated clocks. ``make owncheck-eco`` ran the same targets on the
+ECO's databases of that flow in the main checkout (bank-eco-1), where the top
+is the same layout with the changed banks, and gave the same figures but
+for the bank's own.
 
 =====================================  =================================================  ======
 Run                                    Figures                                            Result
@@ -80,19 +81,25 @@ Run                                    Figures                                  
                                        inverting
 ``scan-sim-top``                       80 chains: the top's 24 and the bank's 14 in       PASS
                                        each bank, 0 faults
-``flat-timing``                        func slow: setup 3.2 ps, hold 26.9 ps. func        PASS
-                                       fast: 87.1 ps, 7.1 ps. shift slow: 4,131.9 ps,
-                                       38.4 ps. shift fast: 4,540.1 ps, 13.8 ps. TNS 0.
-                                       Worst bank crossing: setup 122.0 ps (outputs of
-                                       ``u_bank3``, func slow), hold 23.2 ps (inputs of
+``flat-timing``                        func slow: setup 11.8 ps, hold 28.3 ps. func       PASS
+                                       fast: 83.8 ps, 3.0 ps. shift slow: 4,123.9 ps,
+                                       24.1 ps. shift fast: 4,539.1 ps, 1.7 ps. TNS 0.
+                                       Worst bank crossing: setup 71.6 ps (outputs of
+                                       ``u_bank0``, func slow), hold 28.0 ps (inputs of
                                        ``u_bank0``, fast)
-``target-checks``                      SLVT 1.2% bank, 9.8% top. Bank utilization         PASS
-                                       54.3% (54% +- 2). Top logic region 60.4% (65%
+``target-checks``                      SLVT 0.9% bank, 13.1% top. Bank utilization        PASS
+                                       54.1% (54% +- 2). Top logic region 61.0% (65%
                                        at most). Channels 10.53 to 11.66 um. Every
                                        other target passes
 ``xcheck``                             222 cycles, no control output unknown after        PASS
                                        reset
+``bench-eco`` (ECO only)               eleven runs pass on the patched RTL; the patched   PASS
+                                       testbench fails the frozen RTL on its first L2
+                                       write with an identity word enabled
 =====================================  =================================================  ======
+
+The worst hold paths of the flat timing run from the request and scan ports
+into the top's own registers, which the banks do not touch.
 
 On the same databases, before commit ``5a8095c``, ``flat-timing`` failed
 although every session met timing: four unloaded outputs of this top have
