@@ -765,7 +765,8 @@ The whole sign-off run of the routed top of the present floorplan and grid,
 top-route-12 (top-signoff-9, from a clean checkout), gave the figures below.
 It missed one item, the port register skew at SS, by 1.8 ps. The tree step's
 hook now hangs the clock gates of port registers higher from 35 ps late
-instead of 45 ps (top-route-13). Paths through the memories are estimates,
+instead of 45 ps, and with them every other port gate on the same leaf
+buffer (top-route-14, ``runs/top-signoff-10.rst``). Paths through the memories are estimates,
 because the memories have a typical view only.
 
 ==========================================  ==================================
