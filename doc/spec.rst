@@ -782,6 +782,11 @@ Top logic utilization (routed)              61.0%
 IR drop, VDD and VSS (top's share 2%)       1.20%, 1.25%
 ==========================================  ==================================
 
+On top-route-14 (top-signoff-11) setup is +13.2 ps and hold +1.8 ps. The port
+register skew at SS is 52.8 ps, on L2 output registers of the east strip
+whose branch runs through weak trunk buffers, and one pin of the L2 route is
+0.6 ps over the slew limit. Both stay open (``runs/top-signoff-11.rst``).
+
 Power
 =====
 
