@@ -5,7 +5,12 @@ top-route-14 is the top of the flow of commit ``c37e8ab``, built in the main
 checkout from the committed files: the tree hook moves every port gate of a
 leaf from which it moves one (``runs/top-signoff-10.rst``). Its whole
 sign-off run (top-signoff-11, ``-j 8 --record``) and that of the ECO's top
-on the same layout (top-eco-signoff-3, ``-j 6 --record``) ran side by side.
+on the same layout (top-eco-signoff-3, ``-j 6 --record``) were started side
+by side. The ECO's run, whose processes were made the out-of-memory killer's
+first choice, was killed after its frozen check had passed (4 of 4 items,
+with the frozen top's netlist as the start), and a fourth run of it
+(top-eco-signoff-4) was started alone once the frozen top's run had reached
+its DRC windows.
 
 Results
 -------
