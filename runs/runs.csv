@@ -82,3 +82,4 @@ bank-eco-signoff-2,sfw_bank,sign-off,38.6,0,12.1,,0,6709,29901
 top-route-13,almond_sfw,detailed route,-30.4,-30.4,-46.9,214,0,15872,84834
 top-signoff-10,almond_sfw,sign-off (stopped after the slack check),,,-3.0,,,,
 top-route-14,almond_sfw,detailed route,-29.7,-29.7,-47.0,229,0,15723,83456
+top-signoff-11,almond_sfw,sign-off,13.2,0,1.8,,0,11889,83452

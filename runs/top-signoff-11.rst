@@ -46,3 +46,12 @@ through weak trunk buffers (``clkbuf_4_1_0_clk`` BUFx3,
 one level up still waits for that trunk. Moving gates treats the leaves, not
 the cause. Sizing the trunk to the strip after the tree is the planned fix,
 and it too needs new whole runs.
+
+The run ended ``SIGNOFF FAIL`` (27 passed; failed: clocks, electrical,
+levels). DRC passed (340 windows). The levels check failed because the main
+checkout held no whole passing run of the bank, only a partial one
+(``--only`` of some checks), so the top counted each bank with no power:
+the run's power (46.4 mW) and IR drop (1.03%) leave the banks out and are
+not used. top-signoff-9, on the same grid and with the banks' power, gave
+240.2 mW and 1.20% and 1.25%. A whole run of the bank in the same checkout
+must come before the top's next run.
