@@ -83,3 +83,5 @@ top-route-13,almond_sfw,detailed route,-30.4,-30.4,-46.9,214,0,15872,84834
 top-signoff-10,almond_sfw,sign-off (stopped after the slack check),,,-3.0,,,,
 top-route-14,almond_sfw,detailed route,-29.7,-29.7,-47.0,229,0,15723,83456
 top-signoff-11,almond_sfw,sign-off,13.2,0,1.8,,0,11889,83452
+top-eco-signoff-4,almond_sfw,sign-off of the ECO (stopped unfinished),,,,,,,
+top-eco-signoff-3,almond_sfw,sign-off of the ECO (killed for memory after the frozen check),,,,,,,

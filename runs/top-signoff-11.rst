@@ -9,8 +9,9 @@ on the same layout (top-eco-signoff-3, ``-j 6 --record``) were started side
 by side. The ECO's run, whose processes were made the out-of-memory killer's
 first choice, was killed after its frozen check had passed (4 of 4 items,
 with the frozen top's netlist as the start), and a fourth run of it
-(top-eco-signoff-4) was started alone once the frozen top's run had reached
-its DRC windows.
+(top-eco-signoff-4), started once the frozen top's run had reached its DRC
+windows, was stopped unfinished for lack of time, so the ECO's top has no
+whole run on this layout.
 
 Results
 -------
