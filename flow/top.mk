@@ -228,7 +228,7 @@ $(TOP_REPORTS)/cts/verdict: $(TOP_RESULTS)/4_cts.odb $(TOP_HOOKS)/top_report.tcl
 grt-top: $(TOP_REPORTS)/grt/verdict
 
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	@$(STAMP) $@ $(TOP_STAMPS)/cts $(PNR_SETTINGS_TCL) --config $(TOP_CONFIG):Routing
+	@$(STAMP) $@ $(TOP_STAMPS)/cts $(TOP_HOOKS)/top_grt_prepare.tcl $(TOP_HOOKS)/top_grt_clock.tcl $(PNR_SETTINGS_TCL) --config $(TOP_CONFIG):Routing
 
 # The congestion reports of an earlier run go first, so that the report
 # below never reads a stale one.

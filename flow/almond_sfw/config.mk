@@ -65,8 +65,17 @@ export TOP_PORT_SKEW_LIMIT = 35
 # Signals stay on M2 to M7. M8 and M9 carry the power mesh.
 # The router's own settings for the repair on global routes come from the
 # tools' folder (PNR_SETTINGS_TCL): no buffering against crosstalk, which no
-# limit asks for.
-export PRE_GLOBAL_ROUTE_TCL = $(PNR_SETTINGS_TCL)
+# limit asks for. That repair holds slew TOP_GRT_SLEW_MARGIN (%) under the
+# limit, since routed wires came out slower than their global routes. After
+# it, the clock buffers on the path of the port register furthest from the
+# mean are sized while it is more than TOP_PORT_SKEW_TARGET (ps) late, in at
+# most TOP_PORT_SKEW_ROUNDS steps, each kept only if it brings the furthest
+# register, early or late, nearer to the mean.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_clock.tcl
+export TOP_GRT_SLEW_MARGIN = 15
+export TOP_PORT_SKEW_TARGET = 28
+export TOP_PORT_SKEW_ROUNDS = 12
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -120,6 +120,30 @@ if {$tree && $mode eq "func"} {
     }
     puts $checks [format "figure bank_offset_%s_ps %.1f" $corner $worst]
   }
+
+  # Port registers against the mean
+  # The port budgets count from the mean arrival, so each register on a port
+  # path is reported by its distance from it.
+  set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+  set port_registers {}
+  foreach cell $port_cells { dict set port_registers [get_full_name $cell] 1 }
+  foreach corner $corners {
+    set pins [dict get $sinks $corner]
+    set mean [::clock_arrival::mean $pins]
+    set worst 0
+    set worst_name ""
+    dict for {pin latency} $pins {
+      set name [get_full_name [$pin instance]]
+      if {![dict exists $port_registers $name]} continue
+      if {abs($latency - $mean) > abs($worst)} {
+        set worst [expr {$latency - $mean}]
+        set worst_name $name
+      }
+    }
+    puts $checks [format "figure port_skew_%s_ps %.1f" $corner $worst]
+    puts $tree_report [format "%s corner: port register furthest from the mean: %s at %+.1f ps" $corner $worst_name $worst]
+  }
   close $tree_report
 }
 
