@@ -488,6 +488,19 @@ are taken off the clock net before the tree is built, and each macro is then
 clocked from a copy of its nearest leaf buffer in the tree's ungated part, so
 that no macro waits on an unrelated clock enable (bank-cts-1).
 
+The top's port budgets count from the mean clock arrival at its registers, so
+every register on a port path must be clocked within 5% of the period
+(50 ps) of that mean. Two steps of the top's flow keep them there. After the
+tree, the clock gate of each port register more than 35 ps late is hung one
+level higher, with every other port gate on the same leaf buffer. After
+global routing, while the port register furthest from the mean is more than
+28 ps late, the clock buffers on its clock path are tried one size larger,
+one at a time, and the trial that brings the furthest register, early or
+late, nearest the mean is kept. That step is judged on the global routes,
+whose estimate of these distances stayed within 15 ps of the sign-off
+extraction, where the tree stage's estimate was up to 39 ps off
+(``runs/top-route-17.rst``).
+
 ============================  ================================================================
 Setting                       Value
 ============================  ================================================================

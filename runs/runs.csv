@@ -85,3 +85,9 @@ top-route-14,almond_sfw,detailed route,-29.7,-29.7,-47.0,229,0,15723,83456
 top-signoff-11,almond_sfw,sign-off,13.2,0,1.8,,0,11889,83452
 top-eco-signoff-4,almond_sfw,sign-off of the ECO (stopped unfinished),,,,,,,
 top-eco-signoff-3,almond_sfw,sign-off of the ECO (killed for memory after the frozen check),,,,,,,
+top-route-15,almond_sfw,detailed route,-28.0,,,250,,,84498
+top-check-15,almond_sfw,sign-off of electrical only (stopped in the clock check),,,,,,,
+top-route-16,almond_sfw,detailed route,-28.5,,,275,,,84478
+top-route-17,almond_sfw,detailed route,-29.7,-29.7,-47.0,276,0,15942,85011
+top-check-17,almond_sfw,sign-off of slack and electrical only,41.2,0,0.4,,,,
+top-route-18,almond_sfw,detailed route,-28.4,-28.4,-45.8,276,0,15921,84834
