@@ -30,17 +30,29 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 set_load 8.0 [get_ports l2_*]
 
+# Port budgets
+# The inputs' earliest arrival is asked 30 ps before the budget's, in the
+# layout only. A port register that the tree clocks late has that much less
+# hold against a budget counted from the mean clock arrival, and the mean
+# moves 28 ps earlier when the banks' registers count into it, as in the
+# flat timing across both levels: top-route-17 left l2_ready to
+# u_l2_out.skid_q[0][209] at +0.4 ps of hold at sign-off and -2.8 ps flat.
+# Sign-off's own constraints keep the budget itself. rst_n keeps its budget,
+# since it also feeds req_ready through gates, and a margin there would
+# delay that path on both sides.
+set hold_margin 30
+
 # Request port
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 400 [get_ports {req_valid req_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data*}]
+set_input_delay {*}$outside -min [expr {-$hold_margin}] [get_ports {req_valid req_data*}]
 set_output_delay {*}$outside -max 450 [get_ports {req_ready req_flush_done}]
 set_output_delay {*}$outside -min 0 [get_ports {req_ready req_flush_done}]
 
 # L2 port
 set_input_delay {*}$outside -max 500 [get_ports l2_ready]
-set_input_delay {*}$outside -min 0 [get_ports l2_ready]
+set_input_delay {*}$outside -min [expr {-$hold_margin}] [get_ports l2_ready]
 set_output_delay {*}$outside -max 550 [get_ports {l2_valid l2_addr* l2_half l2_op l2_word_en* l2_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {l2_valid l2_addr* l2_half l2_op l2_word_en* l2_data*}]
 
