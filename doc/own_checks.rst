@@ -66,13 +66,12 @@ the sign-off command on both levels of the ECO.
 Results
 =======
 
-All five targets ran at the end of one call of ``make signoff`` from a clean
-checkout of commit ``e6a5a1a`` (bank-signoff-9, top-signoff-9), on the final
-databases that it built: the bank of bank-route-7 and the top of top-route-12,
-each with propagated clocks. ``make owncheck-eco`` ran the same targets on the
-ECO's databases of that flow in the main checkout (bank-eco-1), where the top
-is the same layout with the changed banks, and gave the same figures but
-for the bank's own.
+All five targets ran in the main checkout on the databases of commit
+``e772a75``, rebuilt from the committed files: the bank of bank-signoff-12
+and the top of top-route-20, each with propagated clocks (one call of
+``make -j 3 -k xcheck scan-sim-bank scan-sim-top flat-timing
+target-checks``). The ECO's versions of these checks (``make owncheck-eco``)
+were not run on top-route-20.
 
 =====================================  =================================================  ======
 Run                                    Figures                                            Result
@@ -81,25 +80,32 @@ Run                                    Figures                                  
                                        inverting
 ``scan-sim-top``                       80 chains: the top's 24 and the bank's 14 in       PASS
                                        each bank, 0 faults
-``flat-timing``                        func slow: setup 11.8 ps, hold 28.3 ps. func       PASS
-                                       fast: 83.8 ps, 3.0 ps. shift slow: 4,123.9 ps,
-                                       24.1 ps. shift fast: 4,539.1 ps, 1.7 ps. TNS 0.
-                                       Worst bank crossing: setup 71.6 ps (outputs of
-                                       ``u_bank0``, func slow), hold 28.0 ps (inputs of
-                                       ``u_bank0``, fast)
-``target-checks``                      SLVT 0.9% bank, 13.1% top. Bank utilization        PASS
-                                       54.1% (54% +- 2). Top logic region 61.0% (65%
+``flat-timing``                        func slow: setup 19.5 ps, hold 27.1 ps. func       PASS
+                                       fast: 83.3 ps, 8.3 ps. shift slow: 4,131.8 ps,
+                                       34.6 ps. shift fast: 4,551.5 ps, 13.8 ps. TNS 0.
+                                       Worst bank crossing: setup 113.3 ps (inputs of
+                                       ``u_bank3``, func slow), hold 23.1 ps (outputs
+                                       of ``u_bank2``, fast)
+``target-checks``                      SLVT 0.9% bank, 14.8% top. Bank utilization        PASS
+                                       54.1% (54% +- 2). Top logic region 60.8% (65%
                                        at most). Channels 10.53 to 11.66 um. Every
                                        other target passes
 ``xcheck``                             222 cycles, no control output unknown after        PASS
                                        reset
-``bench-eco`` (ECO only)               eleven runs pass on the patched RTL; the patched   PASS
-                                       testbench fails the frozen RTL on its first L2
-                                       write with an identity word enabled
 =====================================  =================================================  ======
 
-The worst hold paths of the flat timing run from the request and scan ports
-into the top's own registers, which the banks do not touch.
+On top-route-17, before the layout's hold margin on the inputs,
+``flat-timing`` failed at func slow with a hold slack of -2.8 ps, from
+``l2_ready`` to ``u_l2_out.skid_q[0][209]``, where sign-off gave that path
++0.4 ps: the flat session's mean clock arrival, which counts the banks'
+registers too, lay 28 ps before the top's own (``runs/top-route-20.rst``).
+On the databases of commit ``e6a5a1a`` (bank-signoff-9, top-signoff-9) the
+ECO's run of these targets, with ``bench-eco``, passed as well.
+
+The worst hold paths of the flat timing run inside the top's own logic (at
+SS, ``u_coalesce.t5_rank_q[6]`` to ``u_coalesce.fill_word_q[336]``) and from
+a scan port into the top's registers (at FF, ``scan_in[18]`` to
+``u_ingress.port_data_q[199]``); the banks do not touch them.
 
 On the same databases, before commit ``5a8095c``, ``flat-timing`` failed
 although every session met timing: four unloaded outputs of this top have

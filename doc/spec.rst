@@ -509,7 +509,7 @@ Setting                       Value
 Uncertainty                   30 ps setup, 10 ps hold, at all corners and in both modes
 On-chip variation             5% on cells and nets
 Bank clock latency            289.2 ps mean at SS, port skew 23.5 ps (bank-signoff-9)
-Top clock latency             580 ps mean at SS, register skew 75.8 ps (top-signoff-9)
+Top clock latency             576.3 ps mean at SS, register skew 55.7 ps (top-signoff-13)
 ============================  ================================================================
 
 The top reads the timing views that the bank flow writes from the routed bank,
@@ -774,31 +774,31 @@ Top logic utilization                       58.0%
 The worst placed path is the decode multiply, from ``u_decode.t2_pitch_q`` to
 the T3 partial products.
 
-The whole sign-off run of the routed top of the present floorplan and grid,
-top-route-12 (top-signoff-9, from a clean checkout), gave the figures below.
-It missed one item, the port register skew at SS, by 1.8 ps. The tree step's
-hook now hangs the clock gates of port registers higher from 35 ps late
-instead of 45 ps, and with them every other port gate on the same leaf
-buffer (top-route-14, ``runs/top-signoff-10.rst``). Paths through the memories are estimates,
+The whole sign-off run of the routed top of the present flow, top-route-20
+(top-signoff-13, commit ``e772a75``), passed and gave the figures below. The
+flow sizes the clock trunk on the global routes (``runs/top-route-17.rst``)
+and keeps 30 ps of hold in hand on the data inputs
+(``runs/top-route-20.rst``). Paths through the memories are estimates,
 because the memories have a typical view only.
 
 ==========================================  ==================================
-Figure (top-signoff-9)                      Value
+Figure (top-signoff-13)                     Value
 ==========================================  ==================================
-Setup WNS, ``func``, SS                     +19.9 ps
-Hold WNS, ``func``, FF                      +13.7 ps
-``rst_n`` to ``req_ready``, SS and FF       setup +58.4 ps, hold +20.4 ps
-Port register skew, SS (limit 50 ps)        51.8 ps
-Clock latency and register skew, SS         580 ps, 75.8 ps
-Cells (own, placed)                         83,609
-Top logic utilization (routed)              61.0%
+Setup WNS, ``func``, SS                     +39.7 ps
+Hold WNS, ``func``, SS and FF               +28.4 ps, +11.2 ps
+``rst_n`` to ``req_ready``, SS and FF       setup +57.3 ps, hold +21.0 ps
+Port register skew, SS (limit 50 ps)        25.0 ps
+Clock latency and register skew, SS         576.3 ps, 55.7 ps
+Worst slew, SS (limit 320 ps)               259.7 ps
+Cells (own, placed)                         84,634
+Top logic utilization (routed)              60.8%
 IR drop, VDD and VSS (top's share 2%)       1.20%, 1.25%
 ==========================================  ==================================
 
-On top-route-14 (top-signoff-11) setup is +13.2 ps and hold +1.8 ps. The port
-register skew at SS is 52.8 ps, on L2 output registers of the east strip
-whose branch runs through weak trunk buffers, and one pin of the L2 route is
-0.6 ps over the slew limit. Both stay open (``runs/top-signoff-11.rst``).
+On top-route-12 (top-signoff-9) the port register skew at SS was 51.8 ps, and
+on top-route-14 (top-signoff-11) 52.8 ps, on L2 output registers of the east
+strip whose branch ran through weak trunk buffers; top-route-14 also had one
+pin of the L2 route 0.6 ps over the slew limit (``runs/top-signoff-11.rst``).
 
 Power
 =====

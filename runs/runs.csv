@@ -91,3 +91,12 @@ top-route-16,almond_sfw,detailed route,-28.5,,,275,,,84478
 top-route-17,almond_sfw,detailed route,-29.7,-29.7,-47.0,276,0,15942,85011
 top-check-17,almond_sfw,sign-off of slack and electrical only,41.2,0,0.4,,,,
 top-route-18,almond_sfw,detailed route,-28.4,-28.4,-45.8,276,0,15921,84834
+top-route-19,almond_sfw,detailed route (top-route-17's flow rebuilt; same figures),-29.7,-29.7,-47.0,276,0,15942,85011
+bank-signoff-11,sfw_bank,sign-off,38.6,0,12.1,,0,6709,29901
+top-signoff-12,almond_sfw,sign-off (lost unfinished with the machine's restart),,,,,,,
+bank-eco-signoff-3,sfw_bank,sign-off of the ECO (lost unfinished with the machine's restart),,,,,,,
+top-route-20,almond_sfw,detailed route,-30.2,-30.2,-43.8,287,0,15894,84638
+bank-signoff-12,sfw_bank,sign-off,38.6,0,12.1,,0,6709,29901
+bank-eco-signoff-4,sfw_bank,sign-off of the ECO,38.6,0,12.1,,0,6709,29901
+top-signoff-13,almond_sfw,sign-off,39.7,0,11.2,,0,12060,84634
+top-eco-signoff-5,almond_sfw,sign-off of the ECO (stopped after the slew miss; 21 checks passed by then),,,,,,,

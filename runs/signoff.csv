@@ -1,17 +1,17 @@
 name,figure,value
 almond_sfw,bench_wave_interval_cycles,4
-almond_sfw,cell_area_um2,11957.2
+almond_sfw,cell_area_um2,12059.9
 almond_sfw,core_area_um2,121327
 almond_sfw,die_area_um2,167151
 almond_sfw,excepted_endpoints,160
 almond_sfw,exceptions,7
-almond_sfw,hold_slack_ns,0.013712
+almond_sfw,hold_slack_ns,0.011195
 almond_sfw,period_ns,1
-almond_sfw,power_mw,240.167
-almond_sfw,setup_slack_ns,0.019888
+almond_sfw,power_mw,239.749
+almond_sfw,setup_slack_ns,0.039675
 almond_sfw,synth_cells,59100
 almond_sfw,timed_endpoints,52927
-almond_sfw,wire_length_um,981542
+almond_sfw,wire_length_um,982127
 sfw_bank,bench_wave_interval_cycles,4
 sfw_bank,cell_area_um2,5304.45
 sfw_bank,core_area_um2,12516.8

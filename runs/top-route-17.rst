@@ -76,8 +76,12 @@ the flow's routed extraction), so it was dropped.
 Outcome
 -------
 
-The flow of top-route-17 is committed (``7a5b098``), and its whole sign-off
-run is top-signoff-12. Its hold slack of +0.4 ps at SS is thin: the path runs
+The flow of top-route-17 is committed (``7a5b098``). It was rebuilt from
+that commit as top-route-19, with the same figures, and its whole sign-off
+run (top-signoff-12) was lost unfinished when the machine restarted. Its hold
+slack of +0.4 ps at SS is thin: the path runs
 from ``l2_ready`` to ``u_l2_out.skid_q[0][209]``, an L2 skid register that
 the tree still clocks late (the later a port register's clock, the less hold
 its input path has against a budget that counts from the mean).
+The next top, top-route-20, keeps 30 ps of hold in hand on the inputs
+(``runs/top-route-20.rst``).
