@@ -48,6 +48,17 @@ set spare_input [$spare findITerm A]
 set spare_output [$spare findITerm Y]
 set spare_tie_net [$spare_input getNet]
 
+# Take the first spare buffer to drive the port
+# The inverter alone left the top's word-enable net of one bank at 0.378 ns
+# of slew at SS, against the limit of 0.32 (top-eco-signoff-5): the port
+# drives a long net of the frozen top, which was built with the pin constant.
+set buffer [$block findInst spare_bufx4_2]
+if {$buffer eq "NULL"} {
+  utl::error FLW 975 "The spare buffer spare_bufx4_2 is missing."
+}
+set buffer_input [$buffer findITerm A]
+set buffer_output [$buffer findITerm Y]
+
 # Rewire in the database
 global_route -start_incremental
 $spare setDoNotTouch 0
@@ -55,13 +66,19 @@ $spare_tie_net setDoNotTouch 0
 [lindex $ties 0] disconnect
 $spare_input disconnect
 $spare_input connect $written_n
-$spare_output connect $port_net
+set word_en_mid [odb::dbNet_create $block eco_evc_word_en]
+$spare_output connect $word_en_mid
+$buffer setDoNotTouch 0
+$buffer_input disconnect
+$buffer_input connect $word_en_mid
+$buffer_output connect $port_net
 $spare_tie_net setDoNotTouch 1
 $spare setDoNotTouch 1
-puts "bank_eco: evc_word_en now driven by [$spare getName] from [$flop getName]/QN, [$tie getName] left open"
+$buffer setDoNotTouch 1
+puts "bank_eco: evc_word_en now driven by [$buffer getName] and [$spare getName] from [$flop getName]/QN, [$tie getName] left open"
 
 # Reroute the nets whose pins changed
-set touched [list $written_n $port_net $spare_tie_net]
+set touched [list $written_n $word_en_mid $port_net $spare_tie_net]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
