@@ -966,16 +966,20 @@ as they are, and so does the top's own layout.
 The written bit is already held in the eviction output register
 (``u_evict.evc_written_q``), where it selects the identity value for an
 unwritten word. Its scan flop has only an inverted output, so the change
-needs one inverter. The frozen bank carries a group of ten spare gates
+needs an inverter, and a buffer to drive the port. The frozen bank carries a group of ten spare gates
 (two each of inverters, buffers, NAND2 and NOR2, one AO22 and one XNOR2),
 with a tie-low cell on their inputs, placed after global placement beside
 the ``evc_word_en`` pin and marked dont-touch.
 
 The change is made in metal on the routed bank. The first spare inverter
-takes its input from the register's inverted output and drives
-``evc_word_en``. The tie-high cell that drove the pin stays where it is, with
-its output open, so that every cell keeps its place and no base layer
-changes. Only the three nets whose pins changed are routed again. The top
+takes its input from the register's inverted output, and the first spare
+BUFx4 takes the inverter's output and drives ``evc_word_en``. The top was
+built with that pin constant, so its word-enable net of a bank can be long
+and unbuffered, and the inverter alone drove one of them at 0.378 ns of slew
+at SS, against the limit of 0.32 ns (top-eco-signoff-5). The tie-high cell
+that drove the pin stays where it is, with its output open, so that every
+cell keeps its place and no base layer changes. Only the four nets whose
+pins changed are routed again. The top
 already carries ``evc_word_en`` through the assembly registers and the queue
 to ``l2_word_en``, so its logic does not change. Its final report and GDS are
 written again with the changed bank's views and GDS.
@@ -986,5 +990,5 @@ checks every L2 word enable against its word, by the rule of the interface
 specification (L2 port), and must fail on the frozen RTL. Each level of
 the ECO has its own sign-off configuration with the frozen design's limits, a
 frozen table that names what must not change, and goals on the size of the
-change (no cell added or moved, at most three nets routed again in the bank,
+change (no cell added or moved, at most four nets routed again in the bank,
 none at the top).

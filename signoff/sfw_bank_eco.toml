@@ -38,7 +38,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [frozen]
 start = "build/sfw_bank/final/sfw_bank.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the word enables are rewired to a spare inverter that sits beside the eviction port, and the tie cell that drove them stays in place with its output open"
+reason = "the word enables are rewired to a spare inverter and a spare buffer that sit beside the eviction port, and the tie cell that drove them stays in place with its output open"
 
 # Change size
 [[goal]]
@@ -49,9 +49,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The written bit's net, the port's net, the spares' tie net, and the net
+# between the spare inverter and the spare buffer that drives the port. The
+# buffer came in because the inverter alone broke the slew limit on the
+# frozen top's word-enable net (top-eco-signoff-5).
 [[goal]]
 figure = "nets_rerouted"
-max = 3
+max = 4
 
 [power]
 workload = "test=workload"
