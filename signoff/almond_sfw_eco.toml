@@ -75,9 +75,9 @@ reason = "the ECO changes the bank master in metal only, so the top's netlist, c
 figure = "cells_added"
 max = 0
 
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# No goal on rerouted nets: that figure needs a start layout, and the start
+# here is a netlist (see above). make eco-top fails unless the top's DEF is
+# the frozen one byte for byte, which holds every net of the top.
 
 # Own checks, each planted with a fault that it must catch
 [[fault]]
