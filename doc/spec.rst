@@ -891,8 +891,9 @@ Liberty view and 15 mW from the table above, and 5.7 mW is the cells. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. The bank's static IR drop rests on that power and is an estimate too,
 0.67% on VDD (4.66 mV) and 0.70% on VSS (4.90 mV) against its 1%
-(bank-signoff-9). The top with its four banks takes an estimated 240.2 mW
-and drops 1.20% on VDD and 1.25% on VSS against its 2% (top-signoff-9).
+(bank-signoff-9, and the same in bank-signoff-12). The top with its four
+banks takes an estimated 239.7 mW and drops 1.20% on VDD and 1.25% on VSS
+against its 2% (top-signoff-13).
 
 Size
 ====
