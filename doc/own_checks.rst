@@ -66,12 +66,14 @@ the sign-off command on both levels of the ECO.
 Results
 =======
 
-All five targets ran in the main checkout on the databases of commit
-``e772a75``, rebuilt from the committed files: the bank of bank-signoff-12
-and the top of top-route-20, each with propagated clocks (one call of
-``make -j 3 -k xcheck scan-sim-bank scan-sim-top flat-timing
-target-checks``). The ECO's versions of these checks (``make owncheck-eco``)
-were not run on top-route-20.
+All five targets ran at the end of one call of ``make signoff`` from a clean
+checkout (``runs/top-signoff-14.rst``), on the databases that it built: the
+bank of bank-signoff-13 and the top of top-route-20, each with propagated
+clocks. The same call then ran them on the ECO's databases, with
+``bench-eco``. The figures below are the frozen design's; the ECO's are the
+same but for flat hold at func FF (+9.2 ps), setup in the shift mode at SS
+(4,131.7 ps) and the worst bank crossing's hold (+23.2 ps). A separate call in the main checkout on the same frozen
+databases gave the same figures.
 
 =====================================  =================================================  ======
 Run                                    Figures                                            Result
@@ -99,8 +101,6 @@ On top-route-17, before the layout's hold margin on the inputs,
 ``l2_ready`` to ``u_l2_out.skid_q[0][209]``, where sign-off gave that path
 +0.4 ps: the flat session's mean clock arrival, which counts the banks'
 registers too, lay 28 ps before the top's own (``runs/top-route-20.rst``).
-On the databases of commit ``e6a5a1a`` (bank-signoff-9, top-signoff-9) the
-ECO's run of these targets, with ``bench-eco``, passed as well.
 
 The worst hold paths of the flat timing run inside the top's own logic (at
 SS, ``u_coalesce.t5_rank_q[6]`` to ``u_coalesce.fill_word_q[336]``) and from

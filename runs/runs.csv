@@ -102,3 +102,7 @@ top-signoff-13,almond_sfw,sign-off,39.7,0,11.2,,0,12060,84634
 top-eco-signoff-5,almond_sfw,sign-off of the ECO (stopped after the slew miss; 21 checks passed by then),,,,,,,
 bank-eco-signoff-5,sfw_bank,sign-off of the ECO,38.6,0,12.1,,0,6709,29901
 top-eco-signoff-6,almond_sfw,sign-off of the ECO (errors in power ir levels goals),39.7,0,11.2,,0,12060,84634
+bank-signoff-13,sfw_bank,sign-off (clean make signoff),38.6,0,12.1,,0,6709,29901
+top-signoff-14,almond_sfw,sign-off (clean make signoff),39.7,0,11.2,,0,12060,84634
+bank-eco-signoff-6,sfw_bank,sign-off of the ECO (clean make signoff),38.6,0,12.1,,0,6709,29901
+top-eco-signoff-7,almond_sfw,sign-off of the ECO (clean make signoff),39.7,0,11.2,,0,12060,84634

@@ -20,6 +20,7 @@ almond_sfw_eco,excepted_endpoints,160
 almond_sfw_eco,exceptions,7
 almond_sfw_eco,hold_slack_ns,0.011195
 almond_sfw_eco,period_ns,1
+almond_sfw_eco,power_mw,239.749
 almond_sfw_eco,setup_slack_ns,0.039675
 almond_sfw_eco,synth_cells,59100
 almond_sfw_eco,timed_endpoints,52927

@@ -45,4 +45,5 @@ start layout and the ECO top's frozen start is the frozen netlist; that goal
 was dropped (commit ``040908e``), and ``make eco-top`` still fails unless the
 top's DEF equals the frozen one byte for byte. That comparison failed as
 intended on a copy of the DEF with one placement status changed. The next
-whole run of the ECO's top is the one in the clean ``make signoff`` call.
+whole run of the ECO's top, top-eco-signoff-7 in the clean ``make signoff``
+call, ended in ``SIGNOFF PASS`` (``runs/top-signoff-14.rst``).
