@@ -70,7 +70,7 @@ ci: lint
 # change that moves the main figures, SIGNOFF_FLAGS=--record writes them to
 # runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN_CHECKS = xcheck scan-sim-bank scan-sim-top flat-timing target-checks
+SIGNOFF_OWN_CHECKS = xcheck scan-sim-bank scan-sim-top flat-timing target-checks equiv-routed
 
 signoff: gds-bank views-bank gds-top
 	@status=0; \
@@ -86,7 +86,9 @@ SIGNOFF_ECO_INPUTS = SIGNOFF_BUILD=$(ECO_BUILD)/owncheck XCHECK_BUILD=$(ECO_BUIL
   RTL_FILES="$(subst rtl/,$(ECO_SRC)/rtl/,$(RTL_FILES))" \
   SIGNOFF_BANK_NETLIST=$(ECO_BANK_FINAL)/sfw_bank.v SIGNOFF_BANK_DEF=$(ECO_BANK_FINAL)/sfw_bank.def \
   SIGNOFF_BANK_SPEF=$(ECO_BANK_FINAL)/sfw_bank.spef SIGNOFF_TOP_NETLIST=$(ECO_TOP_FINAL)/almond_sfw.v \
-  SIGNOFF_TOP_SPEF=$(ECO_TOP_FINAL)/almond_sfw.spef SIGNOFF_TOP_DEF=$(ECO_TOP_FINAL)/almond_sfw.def
+  SIGNOFF_TOP_SPEF=$(ECO_TOP_FINAL)/almond_sfw.spef SIGNOFF_TOP_DEF=$(ECO_TOP_FINAL)/almond_sfw.def \
+  SIGNOFF_BANK_RTL="$(ECO_BANK_RTL)" SIGNOFF_BANK_HINTS=$(ECO_BANK)/synth/hints \
+  SIGNOFF_BANK_VIEW=$(ECO_BANK_VIEWS)/sfw_bank_slow.lib
 
 signoff-eco: eco
 	@status=0; \

@@ -2,10 +2,10 @@
 Project's own checks
 ======================
 
-The sign-off command judges each level on its own. Four make targets of
+The sign-off command judges each level on its own. Five make targets of
 ``scripts/signoff.mk`` cover what it does not: the scan chains of the routed
-netlists, timing across both levels, and the targets of the specification that
-it does not measure. Each target prints its progress, ends with a ``PASS`` or
+netlists, timing across both levels, the targets of the specification that
+it does not measure, and a proof that each routed netlist equals its RTL. Each target prints its progress, ends with a ``PASS`` or
 ``FAIL`` line and exits nonzero on a failure. A missing input is a failure.
 
 Each target reads the final databases of both levels (``build/sfw_bank/final``
@@ -42,6 +42,13 @@ Target             Checks                                            Bad input t
                    12 um, no pin facing the notch, L2 pins at the
                    east end of the south edge, signals up to M7 and
                    only power on M8 and M9.
+``equiv-routed``   The routed bank netlist equals the bank's RTL,    the ECO's routed bank against the
+                   and the routed top netlist the top's RTL, with    frozen RTL, and a copy of the routed
+                   ``scan_en`` held low and the scan outputs left    top with one AND gate of the decode
+                   out. In the top the banks and memories are        made an OR gate
+                   boxes, compared at their pins. The equivalence
+                   checker must prove it, so an undecided result
+                   or a time-out (30 min) fails.
 =================  ================================================  ====================================
 
 The simulation uses the kit's cell models with timing off. The kit models only
@@ -54,9 +61,10 @@ follows. The simulation measures every chain instead.
 The ECO
 =======
 
-``make owncheck-eco`` runs the same five targets on the ECO's databases
+``make owncheck-eco`` runs the same six targets on the ECO's databases
 (``build/eco/sfw_bank/final`` and ``build/eco/almond_sfw/final``), with the
-four-state check and the lint on the patched RTL, and adds ``make bench-eco``. That target
+four-state check, the lint and the bank's equivalence on the patched RTL, and
+adds ``make bench-eco``. That target
 runs the eleven testbench runs on the patched RTL and testbench, then the
 patched testbench on the frozen RTL, which must fail on a word enable that is
 high for an identity word. The chain tables are the frozen ones, because the
@@ -66,7 +74,7 @@ the sign-off command on both levels of the ECO.
 Results
 =======
 
-All five targets ran at the end of one call of ``make signoff`` from a clean
+The first five targets ran at the end of one call of ``make signoff`` from a clean
 checkout (``runs/top-signoff-14.rst``), on the databases that it built: the
 bank of bank-signoff-13 and the top of top-route-20, each with propagated
 clocks. The same call then ran them on the ECO's databases, with
@@ -94,6 +102,22 @@ Run                                    Figures                                  
                                        other target passes
 ``xcheck``                             222 cycles, no control output unknown after        PASS
                                        reset
+=====================================  =================================================  ======
+
+``equiv-routed`` was added after that call. It ran in the main checkout on
+the same databases of both versions (``runs/equiv-routed-1.rst``), and took
+25 s for both levels.
+
+=====================================  =================================================  ======
+Run                                    Figures                                            Result
+=====================================  =================================================  ======
+``equiv-routed``, frozen design        bank: 5 boxes, 835 compare points. Top: 8 boxes,   PASS
+                                       1,457 compare points. Both proved equal
+``equiv-routed``, ECO                  both levels proved equal to the patched RTL        PASS
+ECO bank against the frozen RTL        one difference, at ``evc_word_en``                 FAIL, as
+                                                                                          intended
+Top with one decode gate changed       not equivalent                                     FAIL, as
+                                                                                          intended
 =====================================  =================================================  ======
 
 On top-route-17, before the layout's hold margin on the inputs,

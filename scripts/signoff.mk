@@ -4,7 +4,7 @@ ifndef TOP_BUILD
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../flow/top.mk)
 endif
 
-.PHONY: scan-sim-bank scan-sim-top flat-timing target-checks estimate-top
+.PHONY: scan-sim-bank scan-sim-top flat-timing target-checks estimate-top equiv-routed
 
 SIGNOFF_BUILD = $(PROJECT_DIR)/build/owncheck
 SIGNOFF_PACKAGE = $(PROJECT_DIR)/rtl/sfw_pkg.sv
@@ -108,6 +108,23 @@ scan-sim-bank: $(SIGNOFF_BUILD)/cells/asap7_L.v $(SIGNOFF_BUILD)/cells/asap7_SL.
 scan-sim-top: $(SIGNOFF_TOP_FIRST) $(SIGNOFF_BUILD)/cells/asap7_L.v $(SIGNOFF_BUILD)/cells/asap7_SL.v
 	$(call signoff_need,scan-sim-top,$(SIGNOFF_BANK_NETLIST) $(SIGNOFF_TOP_NETLIST) $(SIGNOFF_BANK_CHAIN_TABLE) $(SIGNOFF_TOP_CHAIN_TABLE))
 	$(call scan_sim,top,$(SIGNOFF_BANK_NETLIST) $(SIGNOFF_TOP_NETLIST),--bank-table $(SIGNOFF_BANK_CHAIN_TABLE) --top-table $(SIGNOFF_TOP_CHAIN_TABLE))
+
+# Equivalence of the routed netlists with the RTL
+# The top's RTL leaves out the bank, so the banks and memories are boxes
+# there, compared at their pins through the bank's view.
+SIGNOFF_BANK_RTL ?= $(BANK_RTL)
+SIGNOFF_TOP_RTL ?= $(TOP_RTL)
+SIGNOFF_BANK_HINTS ?= $(BANK_SYNTH_DIR)/hints
+SIGNOFF_TOP_HINTS ?= $(TOP_SYNTH_DIR)/hints
+SIGNOFF_BANK_VIEW ?= $(TOP_BANK_LIB_SLOW)
+
+equiv-routed:
+	$(call signoff_need,equiv-routed,$(SIGNOFF_BANK_NETLIST) $(SIGNOFF_TOP_NETLIST) $(SIGNOFF_BANK_VIEW))
+	@echo "equiv-routed: bank netlist $(SIGNOFF_BANK_NETLIST)"
+	$(call run_equiv,$(SIGNOFF_BUILD)/equiv-bank,sfw_bank,$(SIGNOFF_BANK_RTL),$(SIGNOFF_BANK_NETLIST),$(BANK_LIBS),$(SIGNOFF_BANK_HINTS),$(BANK_PARAMS))
+	@echo "equiv-routed: top netlist $(SIGNOFF_TOP_NETLIST)"
+	$(call run_equiv,$(SIGNOFF_BUILD)/equiv-top,almond_sfw,$(SIGNOFF_TOP_RTL),$(SIGNOFF_TOP_NETLIST),$(call corner_libs,SS) $(TOP_MACRO_LIBS) $(SIGNOFF_BANK_VIEW),$(SIGNOFF_TOP_HINTS),)
+	@echo "equiv-routed: PASS"
 
 # Flat timing
 # Each mode and corner gets a session of its own for the whole design, and one
