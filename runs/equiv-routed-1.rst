@@ -37,3 +37,8 @@ kept, because both are made from build products.
 The decode products that the sign-off command left to random cycles are
 therefore proved in the routed top. The command's own check is unchanged, and
 its figure stays as it was.
+
+The same target at commit ``cfefb26``, in the clean checkout whose call of
+``make signoff`` gave top-signoff-14, passed on that call's databases of both
+versions (bank-signoff-13, top-signoff-14, bank-eco-signoff-6 and
+top-eco-signoff-7).
