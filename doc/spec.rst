@@ -913,7 +913,10 @@ the design as far as it is built, four routed banks and the placed top, to
 
 ``WAYS`` moves the bank's size the most. At the first synthesis it was set
 within 3 to 6 to bring the bank nearest 22,000 cells, and the macro count
-(``4 * WAYS + 4``) follows. Capacity follows ``WAYS`` but the rate does not.
+(``4 * WAYS + 4``) follows. Capacity follows ``WAYS`` but the peak rate does
+not. The four banks hold ``64 * WAYS`` lines, so the power workload's working
+set of 256 lines (a map of 256 by 64 cells) stays resident only from four
+ways up.
 
 =========  ==============  =====  ===========  =======
 ``WAYS``   Bank cells      Flops  Clock gates  Macros
@@ -927,6 +930,12 @@ The counts come from the sizing runs, which synthesized the bank at each way
 count at the SS corner with registers kept (``runs/sizing.rst``). ``WAYS`` = 5
 lands nearest 22,000 cells, so the bank has five data macros and the design
 24 macros in all.
+
+``make bench-ways`` runs the eleven testbench runs on copies of the RTL built
+with 3, 4 and 6 ways. Every run passes at each count, except the sustained
+workload at 3 ways, which takes a wave every 4.49 cycles against 4.0 because
+its working set does not fit. Five ways, the built count, passes in
+``make bench``.
 
 The top's own logic is about three times its first estimate. The coalescer's
 compare and merge of 8 lanes against 16 open words takes about 45% of its

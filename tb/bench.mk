@@ -59,3 +59,24 @@ model-check:
 
 model-cases:
 	python3 $(MODEL) cases
+
+# Testbench at other way counts
+# The bench may not override the design's parameters, so each count runs on a
+# copy of the RTL whose bank default is changed.
+BENCH_WAYS ?= 3 4 6
+
+.PHONY: bench-ways
+bench-ways:
+	@failed=0; \
+	for ways in $(BENCH_WAYS); do \
+	  dir=build/ways-$$ways; \
+	  rm -rf $$dir/rtl && mkdir -p $$dir && cp -r rtl $$dir/; \
+	  sed -i "s/parameter int WAYS = [0-9]*/parameter int WAYS = $$ways/" $$dir/rtl/sfw_bank.sv; \
+	  grep -q "parameter int WAYS = $$ways\$$" $$dir/rtl/sfw_bank.sv \
+	    || { echo "bench-ways: FAIL, the copy's WAYS is not $$ways"; exit 1; }; \
+	  echo "bench-ways: WAYS = $$ways"; \
+	  $(MAKE) --no-print-directory bench BENCH_BUILD=$$dir/tb BENCH_RTL="$(subst rtl/,$$dir/rtl/,$(BENCH_RTL))" \
+	    || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bench-ways: FAIL"; else echo "bench-ways: PASS"; fi; \
+	exit $$failed
