@@ -131,8 +131,13 @@ here.
        victim still waits for the same row, and a capture can reach the wrong
        entry.
      - medium
-     - None at ``WAYS`` = 5, where the way cannot become the oldest again in
-       time. The claimed-bit rule that removes it at any way count is recorded
-       in the Protocol model check document. The RTL gives the allocating
-       update its own entry, which the model did not prove safe. Open.
-     - ``make model`` (pipeline model, claimed-bit rule)
+     - The RTL marks the allocating update for the entry that it takes and a
+       later update only while its word is unwritten. A model of that rule
+       finds two waiting entries only at 2 ways, below the range of ``WAYS``,
+       and with the right data even there. At 3 ways it held in a run with
+       three entries and five updates, and a timing argument covers longer
+       runs. At 5 ways a way cannot become the oldest again within three
+       updates, so the case cannot occur there, and no model run at 5 ways
+       finished. Closed for 3 to 6 ways.
+     - ``make model-rtl-rule``; ``make model`` (pipeline model, claimed-bit
+       rule)

@@ -343,12 +343,212 @@ first-capture-wins is no longer needed. The pipeline model implements this
 rule and passes.
 
 A second way to remove the ambiguity is to give the allocating update its own
-new entry and to mark any other update only when its written bit is clear. A
-copy of the model with that rule still fails through a late capture into an
-entry that was freed and allocated again, the two-word artifact described
-above. The same copy with four-word lines explored 13.3 million states within
-the time-out without an error but did not finish, so that rule is not shown
-to be safe.
+new entry and to mark any other update only when its written bit is clear.
+This is the RTL's rule. A first copy of the pipeline model with that rule
+failed through a late capture into an entry that was freed and allocated
+again, and with four-word lines it did not finish. The model of the next
+section follows the RTL in every rule of its eviction entries, and it
+settles the question for 2 and 3 ways.
+
+The RTL's capture rule
+----------------------
+
+``model/murphi/sfw_bank_rtl_rule.m`` is the pipeline model with the eviction
+entries of the RTL (``sfw_bank_evict``) in place of the claimed bits. Its
+B0 to B7 pipeline, merge priority, arrival rule and data checks are those of
+the pipeline model. The entries follow the RTL:
+
+* Each entry has a need bit a word (written and not yet captured or read), an
+  unread bit a word (no read-out issued yet) and a settle count, loaded with 3
+  when the entry is taken.
+* The allocating update is marked to capture into the entry that it takes,
+  when the victim wrote the update's word.
+* Any other update is marked only while its own word is unwritten and an
+  entry of its way and set still needs that word. The mark is the vector of
+  such entries, and the RTL asserts that it has at most one bit set
+  (``more than one entry waits for one row``). The model stops there as well,
+  unless ``MARK_EVERY_WAITING_ENTRY`` is set, which marks every such entry as
+  the multi-hot vector would.
+* A capture is stored only in a valid entry that still needs the word. A
+  read-out is issued by each way for the lowest-indexed entry with a settle
+  count of 0 and its lowest needed unread word, on an edge where B1 does not
+  read that way, and lands at the next edge only if the word is still needed.
+* The entries form a circular queue. The head sends word by word, each word
+  once it is no longer needed, and is freed with its last word.
+* Replacement is a true LRU order over ``WAYS`` ways, as the age matrix gives,
+  and the run starts with every way holding a fully written line.
+
+Each state must also drain within ``10 + 2 * ENTRIES * WORDS`` edges with no
+update and ``evc_ready`` high. That implies the liveness property, and it is
+checked in every thread, where the liveness proof runs in one thread after
+the search and does not finish beyond a few million states. A size named
+``live`` proves the liveness property as well, and one named ``drain``
+relies on the drain check.
+
+``make model-rtl-rule`` runs the sizes below one after the other on 8
+threads, each with a time-out of 35 min, and fails if any size reports an
+error, misses a cover property or runs out of time. ``make
+model-rtl-rule-SIZE MODEL_RTL_SIZES=SIZE`` runs another size, named
+ways-words-entries-updates-values-mark-progress, where values is the number
+of update values. The target is not part of ``make model``, because it takes
+about 19 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Ways, words, entries
+     - Updates, values
+     - States
+     - Time
+     - Result
+   * - ``2-2-2-4-2-one-live``
+     - 2, 2, 2
+     - 4, 2
+     - 1,593,804
+     - 72 s
+     - pass, liveness proved
+   * - ``3-2-2-4-2-one-live``
+     - 3, 2, 2
+     - 4, 2
+     - 4,865,355
+     - 275 s
+     - pass, liveness proved
+   * - ``2-4-2-4-2-one-drain``
+     - 2, 4, 2
+     - 4, 2
+     - 34,648,834
+     - 525 s
+     - pass
+   * - ``2-2-3-4-2-all-live``
+     - 2, 2, 3
+     - 4, 2
+     - 2,544,135
+     - 128 s
+     - pass, liveness proved
+   * - ``3-2-3-5-1-one-drain``
+     - 3, 2, 3
+     - 5, 1
+     - 5,470,246
+     - 120 s
+     - pass
+   * - ``2-2-3-4-2-one-live``
+     - 2, 2, 3
+     - 4, 2
+     - 3,945
+     - 1 s
+     - fails, ``more than one entry waits for one row``
+   * - ``5-2-2-4-2-one-drain``
+     - 5, 2, 2
+     - 4, 2
+     - 24,861,539
+     - 548 s
+     - fails, cover ``two eviction entries from one way`` not reached, no error
+   * - ``5-2-2-6-1-one-drain``
+     - 5, 2, 2
+     - 6, 1
+     - more than 95 million
+     - 2,100 s
+     - stopped at the time-out, no error found
+
+The first five sizes are the target's list, and they ran as one call of the
+target, which took 19 minutes in all with compilation. The last three are not
+in the list: the sixth is the case below, and the five-way sizes either miss
+the case or do not finish. The six-update run at five ways was made while
+the model was written, on 4 threads beside other work.
+
+With two entries the assertion cannot fire at any number of ways. The credit
+rule keeps an entry free for every update not yet past B1, so at most one
+entry other than the one being taken is valid at B1.
+
+With three entries at two ways it fires after four updates. Lines A and B are
+resident in ways 0 and 1, all words written, way 0 is the oldest and
+``evc_ready`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins cycle
+     - Update
+     - Effect
+   * - 0
+     - C word 0
+     - At edge 2 C misses and A leaves way 0 for entry 0. The update is marked
+       to capture A's word 0 into entry 0 at edge 5
+   * - 1
+     - B word 0
+     - Hit in way 1, so way 0 is the oldest again
+   * - 2
+     - A word 1
+     - At edge 4 A misses and C, written in word 0 only, leaves way 0 for
+       entry 1. C never wrote word 1, so the update is marked to capture A's
+       old word 1 into entry 0
+   * - 3
+     - A word 0
+     - At edge 5 word 0 of the new A is unwritten. Entry 0 still needs row
+       (way 0, word 0), because C's capture lands on this edge, and entry 1
+       needs it for C. Two entries are marked and the assertion fires
+
+With both entries marked, the data stay right. The capture reaches entry 0
+after C's capture has filled that word, so it is dropped there, and entry 1
+stores C's word 0, which is what it needs. The run with
+``MARK_EVERY_WAITING_ENTRY`` set passed every data check.
+
+From three ways up the case cannot occur. The older entry needs the row only
+until the first write of the row by the next line of the way, whose capture
+lands 3 edges after that write passed B1. The newer entry exists only once
+that line has been evicted, which takes at least ``WAYS`` edges after its last
+touch, so the next update that could be marked for the row passes B1 at least
+``WAYS + 1`` edges after the first write, after its capture has landed. The
+run at three ways and three entries reaches two entries from one way and
+agrees. The RTL's rule therefore keeps every capture apart at 3 to 6 ways,
+and its assertion fires only at 2 ways, which ``WAYS`` does not allow. The
+bench cannot run at 2 ways, so the trace is no testbench case.
+
+No size at five ways finished. With four updates every check passed, but two
+entries of one way cannot be reached, because the true LRU makes a way the
+oldest again only after the four other ways have been touched, and that run
+fails on its cover property. With six updates and one value the search ran
+past the time-out without an error.
+
+Each of these faults was planted once in a scratch copy, which is not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Size
+     - Result
+   * - No mark for a later update
+     - 2 ways, 2 entries, 4 updates
+     - four cover properties missed, no data error
+   * - No mark for a later update
+     - 2 ways, 3 entries, 4 updates
+     - ``evicted word differs from the reference``
+   * - Settle count 1
+     - 2 ways, 2 entries, 4 updates
+     - ``evicted word differs from the reference``
+   * - Settle count 2
+     - 2 ways, 2 entries, 4 updates
+     - passes (1,610,424 states)
+   * - Settle count 0
+     - 3 ways, 2 entries, 4 updates
+     - passes (4,904,440 states)
+   * - Capture stored without the need bit (first capture wins dropped)
+     - 2 ways, 2 entries, 5 updates
+     - no error in the search (13.9 million states)
+   * - Drain bound of 6 edges
+     - 2 ways, 2 entries, 4 updates
+     - the drain check fails
+
+The settle count matters only at 2 ways. At three ways the allocating
+update's own read holds the way's port on the first edge after allocation,
+so even a read-out issued as early as possible samples the macro after the
+victim's last write. A second capture of one word always carries the same
+old value as the first, because no write of that row can come between them,
+so dropping first-capture-wins changed nothing. The testbench catches the
+missing mark at five ways (``test=evict_pressure`` fails on a copy of the
+RTL with the mark removed).
 
 Cases for the testbench
 -----------------------
@@ -428,9 +628,11 @@ Each model was shown to catch a fault by running a scratch copy under
 What was not checked
 --------------------
 
-The models were run only at the sizes above. Nothing was run at 3 to 6 ways,
-16 sets or eight-word lines, and the three-way form of the first case rests on
-the LRU argument above, not on a run. The message model has one bank, and the
+The models were run only at the sizes above. The claimed-bit model was not
+run at 3 to 6 ways, and the model of the RTL's rule ran at 3 ways only with
+two-word lines and at most three entries, one value and five updates. No
+model ran at 16 sets, eight-word lines or the design's six entries, and no
+run at 5 ways finished. The message model has one bank, and the
 pipeline model has no flush. Reset, the tag sweep, descriptor writes and the
 OR merge were not modelled. Forward progress of a read-out under updates that
 use its way on every cycle was not checked, because the pipeline model's

@@ -332,12 +332,15 @@ read. An unwritten word carries the identity value. In the frozen design
 eviction output register, where it selects identity or data, and spare cells
 sit near the eviction port (see ECO).
 
-With 3 ways or fewer, a way can become the oldest again within three updates.
-A new victim of that way can then be taken while an older entry still waits
-for the same row, and the capture can reach the wrong entry. The claimed-bit
-rule of the Protocol model check removes this case, and the RTL does not
-implement it. The bank is built with 5 ways, where the case cannot occur, and
-the Design review record keeps it open for the smaller way counts.
+The update that allocates is marked for the entry that it takes, and any
+other update only while its own word is unwritten. With few ways a way can
+become the oldest again soon after its line was allocated, so a new victim
+of that way can be taken while an older entry still waits for the same row.
+The Protocol model check (The RTL's capture rule) shows that a later update
+then finds two waiting entries only at 2 ways, below the range of ``WAYS``,
+because from 3 ways up the older entry's capture lands before the row can be
+written by the next line. Even at 2 ways both entries end with the right
+word.
 
 Credits
 -------
