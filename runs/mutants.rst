@@ -50,6 +50,18 @@ top: ``upd_op`` register loaded every cycle   The bank reads ``upd_op`` only wit
 
 These arguments were made by reading the RTL. None was proved by a tool.
 
+One probe tried a stronger case on the survivors. A scratch copy of the
+flush case was given two more passes over one word of every line of the
+two-frame map, with the region started again before each pass, mip 0 in the
+first and mip 11 in the second, so that a line left valid or written by a
+flush would leave the old mip in L2. The mutant benches that CI built at
+commit ``a27dfa0`` ran it with each of the ten survivors on, and every run
+passed; without a mutant it passed too. In the mutated netlist the
+valid-bit mutants set only the valid bit of one line (for example
+``u_bank0.u_tags.valid_q[11][0]``) and leave its written bits cleared, which
+agrees with the argument above. The copy was not kept, and the bench is
+unchanged.
+
 The whole sign-off of the top, top-signoff-4, drew the same mutants and gave
 29 of 30 and 15 of 20 (96.7% and 75.0%), with line and branch coverage of
 99.6% and 99.4%; its six survivors are the top's rows above. The bank's
