@@ -106,7 +106,9 @@ Run                                    Figures                                  
 
 ``equiv-routed`` was added after that call. It ran in the main checkout on
 the same databases of both versions (``runs/equiv-routed-1.rst``), and took
-25 s for both levels.
+25 s for both levels. A second clean call of ``make signoff``, at commit
+``a27dfa0``, ran all six targets on both versions and every one passed
+(``runs/top-signoff-15.rst``).
 
 =====================================  =================================================  ======
 Run                                    Figures                                            Result
