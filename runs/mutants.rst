@@ -40,8 +40,9 @@ bank: need bit ignored at capture             The need bit is cleared between ma
 bank, top: one line's valid bit left set      The line stays valid but clean, and a later update starts from the
 by a sweep                                    identity as a new line would. Only which line is evicted when changes,
                                               which the specification leaves free
-top: one set's age matrix not reset           Only the replacement order differs, and every reachable age state is
-                                              a valid order
+top: one set's age reset loses priority       In the mutated netlist the sweep still writes the reset value to the
+over a touch                                  set's ages; only a touch of the set in the same cycle would now win,
+                                              and no update reaches the tag stage during the sweep
 top: ages reset on other sweep cycles         The set's ages still end at the reset value when the sweep ends
 top: coalescer entry 11 loaded every cycle    Entry 11 changes outside a write only while it is invalid, because a
                                               waiting beat places at most 8 words, in entries 0 to 7
@@ -49,6 +50,19 @@ top: ``upd_op`` register loaded every cycle   The bank reads ``upd_op`` only wit
 ============================================  =====================================================================
 
 These arguments were made by reading the RTL. None was proved by a tool.
+
+The age-matrix survivor (number 31 of the top's draw, ``row_reset[8]`` of
+``u_bank1.u_tags`` stuck at 0) was first read as a set whose ages are never
+reset. That would show only from a random start: a set that keeps a cyclic
+order from power-up has no oldest way, and a miss there writes no way. The
+mutated netlist of the top's sign-off run at commit ``a27dfa0`` shows
+otherwise. The reset assignment of that set's ages keeps its own enable, and
+the mutant only removes the reset from the enable of the touch that follows
+it, so a touch in the same cycle would win. The sweep runs while
+``ctl_ready`` is low, when no update is in the tag stage. The mutant bench of
+that run was started from random states (``+verilator+rand+reset+2``, seeds 1
+to 6) on the workload, eviction-pressure and random cases, with and without
+the mutant: all 36 runs passed.
 
 One probe tried a stronger case on the survivors. A scratch copy of the
 flush case was given two more passes over one word of every line of the
