@@ -137,7 +137,8 @@ here.
        and with the right data even there. At 3 ways it held in a run with
        three entries and five updates, and a timing argument covers longer
        runs. At 5 ways a way cannot become the oldest again within three
-       updates, so the case cannot occur there, and no model run at 5 ways
-       finished. Closed for 3 to 6 ways.
+       updates, so the case cannot occur there, and a run at 5 ways with two
+       entries and six updates, which reaches two entries of one way, passed.
+       Closed for 3 to 6 ways.
      - ``make model-rtl-rule``; ``make model`` (pipeline model, claimed-bit
        rule)

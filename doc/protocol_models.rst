@@ -447,15 +447,21 @@ about 19 minutes.
    * - ``5-2-2-6-1-one-drain``
      - 5, 2, 2
      - 6, 1
-     - more than 95 million
-     - 2,100 s
-     - stopped at the time-out, no error found
+     - 227,094,565
+     - 9,004 s
+     - pass, on 6 threads with a time-out of 10,800 s
 
 The first five sizes are the target's list, and they ran as one call of the
 target, which took 19 minutes in all with compilation. The last three are not
 in the list: the sixth is the case below, and the five-way sizes either miss
-the case or do not finish. The six-update run at five ways was made while
-the model was written, on 4 threads beside other work.
+the case or take two and a half hours. The last row was made by::
+
+    make model-rtl-rule-5-2-2-6-1-one-drain MODEL_RTL_SIZES=5-2-2-6-1-one-drain \
+      MODEL_RTL_THREADS=6 MODEL_RTL_TIMEOUT=10800
+
+on 6 threads beside sign-off runs. An earlier run of that size on 4 threads,
+made while the model was written, stopped at the time-out of 2,100 s after
+more than 95 million states, with no error found.
 
 With two entries the assertion cannot fire at any number of ways. The credit
 rule keeps an entry free for every update not yet past B1, so at most one
@@ -505,11 +511,15 @@ agrees. The RTL's rule therefore keeps every capture apart at 3 to 6 ways,
 and its assertion fires only at 2 ways, which ``WAYS`` does not allow. The
 bench cannot run at 2 ways, so the trace is no testbench case.
 
-No size at five ways finished. With four updates every check passed, but two
-entries of one way cannot be reached, because the true LRU makes a way the
-oldest again only after the four other ways have been touched, and that run
-fails on its cover property. With six updates and one value the search ran
-past the time-out without an error.
+At five ways, the built count, four updates cannot reach two entries of one
+way, because the true LRU makes a way the oldest again only after the four
+other ways have been touched, and that run fails on its cover property.
+With six updates and one value the search reached two entries of one way
+(cover ``two eviction entries from one way``, 32,256 times) and every entry
+busy, and passed every check: no error, the RTL's assertion never fired,
+and every state drained. Its cover ``two entries marked by one update`` is
+true in every state by construction when only one entry is marked, so its
+count (equal to the states) says nothing.
 
 Each of these faults was planted once in a scratch copy, which is not kept.
 
@@ -631,8 +641,9 @@ What was not checked
 The models were run only at the sizes above. The claimed-bit model was not
 run at 3 to 6 ways, and the model of the RTL's rule ran at 3 ways only with
 two-word lines and at most three entries, one value and five updates. No
-model ran at 16 sets, eight-word lines or the design's six entries, and no
-run at 5 ways finished. The message model has one bank, and the
+model ran at 16 sets, eight-word lines or the design's six entries, and the
+run at 5 ways had two entries, two-word lines, one value and six updates.
+The message model has one bank, and the
 pipeline model has no flush. Reset, the tag sweep, descriptor writes and the
 OR merge were not modelled. Forward progress of a read-out under updates that
 use its way on every cycle was not checked, because the pipeline model's
