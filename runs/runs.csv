@@ -112,3 +112,5 @@ bank-eco-signoff-7,sfw_bank,sign-off of the ECO (clean make signoff at a27dfa0),
 top-eco-signoff-8,almond_sfw,sign-off of the ECO (clean make signoff at a27dfa0),39.7,0,11.2,,0,12060,84634
 bank-eco-release-1,sfw_bank,sign-off of the ECO in release mode,38.6,0,12.1,,0,6709,29901
 top-eco-release-1,almond_sfw,sign-off of the ECO in release mode,39.7,0,11.2,,0,12060,84634
+bank-release-1,sfw_bank,sign-off in release mode,38.6,0,12.1,,0,6709,29901
+top-release-1,almond_sfw,sign-off in release mode,39.7,0,11.2,,0,12060,84634
