@@ -113,7 +113,7 @@ define bank_report
 	  BANK_REPORT_DRC=$(BANK_WORK)/reports/asap7/sfw_bank/base/5_route_drc.rpt > $(BANK_REPORTS)/$(1)/$(3).log 2>&1
 endef
 
-BANK_REPORT_INPUTS = $(BANK_HOOKS)/bank_report.tcl $(PROJECT_DIR)/scripts/stage_verdict.py \
+BANK_REPORT_INPUTS = $(BANK_HOOKS)/bank_report.tcl $(BANK_HOOKS)/stage_checks.tcl $(PROJECT_DIR)/scripts/stage_verdict.py \
   $(PROJECT_DIR)/constraints/sfw_bank.func.sdc $(PROJECT_DIR)/constraints/sfw_bank.shift.sdc
 
 $(BANK_REPORTS)/place/verdict: $(BANK_RESULTS)/3_place.odb $(BANK_REPORT_INPUTS)

@@ -153,7 +153,7 @@ endef
 TOP_CHAIN_OPTIONS = --chains $(TOP_WORK)/reports/asap7/almond_sfw/base/scan_chains.txt \
   --package $(PROJECT_DIR)/rtl/sfw_pkg.sv
 
-$(TOP_REPORTS)/floorplan/verdict: $(TOP_RESULTS)/2_floorplan.odb $(TOP_HOOKS)/top_report.tcl \
+$(TOP_REPORTS)/floorplan/verdict: $(TOP_RESULTS)/2_floorplan.odb $(TOP_HOOKS)/top_report.tcl $(TOP_HOOKS)/stage_checks.tcl \
     $(PROJECT_DIR)/scripts/check_top_floorplan.py
 	rm -rf $(TOP_REPORTS)/floorplan && mkdir -p $(TOP_REPORTS)/floorplan
 	$(call top_report,floorplan,$(TOP_RESULTS)/2_floorplan.odb,func)
@@ -178,7 +178,7 @@ $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/3_place.odb
 	@echo "place-top: timing repair of the placed design"
 	$(TOP_FLOW) do-3_6_place_repair_timing
 
-$(TOP_REPORTS)/place/verdict: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_HOOKS)/top_report.tcl $(TOP_HOOKS)/top_picture.tcl \
+$(TOP_REPORTS)/place/verdict: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_HOOKS)/top_report.tcl $(TOP_HOOKS)/stage_checks.tcl $(TOP_HOOKS)/top_picture.tcl \
     $(PROJECT_DIR)/scripts/check_top_floorplan.py
 	rm -rf $(TOP_REPORTS)/place && mkdir -p $(TOP_REPORTS)/place
 	$(call top_report,place,$(TOP_RESULTS)/3_6_place_repair_timing.odb,func)
@@ -217,7 +217,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	cp -p $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) do-cts
 
-$(TOP_REPORTS)/cts/verdict: $(TOP_RESULTS)/4_cts.odb $(TOP_HOOKS)/top_report.tcl $(PROJECT_DIR)/scripts/stage_verdict.py
+$(TOP_REPORTS)/cts/verdict: $(TOP_RESULTS)/4_cts.odb $(TOP_HOOKS)/top_report.tcl $(TOP_HOOKS)/stage_checks.tcl $(PROJECT_DIR)/scripts/stage_verdict.py
 	rm -rf $(TOP_REPORTS)/cts && mkdir -p $(TOP_REPORTS)/cts
 	$(call top_report,cts,$(TOP_RESULTS)/4_cts.odb,func,placement)
 	$(call top_report,cts,$(TOP_RESULTS)/4_cts.odb,shift,placement)
@@ -237,7 +237,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	rm -f $(TOP_WORK)/reports/asap7/almond_sfw/base/congestion*.rpt
 	$(TOP_FLOW) do-5_1_grt
 
-$(TOP_REPORTS)/grt/verdict: $(TOP_RESULTS)/5_1_grt.odb $(TOP_HOOKS)/top_report.tcl $(PROJECT_DIR)/scripts/stage_verdict.py
+$(TOP_REPORTS)/grt/verdict: $(TOP_RESULTS)/5_1_grt.odb $(TOP_HOOKS)/top_report.tcl $(TOP_HOOKS)/stage_checks.tcl $(PROJECT_DIR)/scripts/stage_verdict.py
 	rm -rf $(TOP_REPORTS)/grt && mkdir -p $(TOP_REPORTS)/grt
 	$(call top_report,grt,$(TOP_RESULTS)/5_1_grt.odb,func,global_routing)
 	$(call top_report,grt,$(TOP_RESULTS)/5_1_grt.odb,shift,global_routing)
@@ -254,7 +254,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 	@echo "route-top: detailed route and fillers"
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_REPORTS)/route/verdict: $(TOP_RESULTS)/5_route.odb $(TOP_HOOKS)/top_report.tcl $(PROJECT_DIR)/scripts/stage_verdict.py
+$(TOP_REPORTS)/route/verdict: $(TOP_RESULTS)/5_route.odb $(TOP_HOOKS)/top_report.tcl $(TOP_HOOKS)/stage_checks.tcl $(PROJECT_DIR)/scripts/stage_verdict.py
 	rm -rf $(TOP_REPORTS)/route && mkdir -p $(TOP_REPORTS)/route
 	$(call top_report,route,$(TOP_RESULTS)/5_route.odb,func,extracted)
 	$(call top_report,route,$(TOP_RESULTS)/5_route.odb,shift,extracted)

@@ -2,8 +2,12 @@
 """Floorplan targets of the top, checked on its DEF and layout settings"""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from bank_outline import lef_sizes  # noqa: E402
 
 CHANNEL_MAX = 12.0
 BANKS = {"u_bank0": "N", "u_bank1": "N", "u_bank2": "FS", "u_bank3": "FS"}
@@ -17,21 +21,6 @@ MEMORIES = ("fakeram7_128x64", "fakeram7_64x256")
 EDGE_TOLERANCE = 1.0
 UTILIZATION_MAX = 0.65
 CHAIN_MAX = 600
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = (float(words[1]), float(words[3]))
-                    name = None
-    return sizes
 
 
 def sections(text):

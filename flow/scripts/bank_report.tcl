@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] stage_checks.tcl]
 read_db $::env(BANK_REPORT_ODB)
 set reports $::env(BANK_REPORT_DIR)
 set mode $::env(BANK_REPORT_MODE)
@@ -50,49 +51,12 @@ foreach corner $::env(CORNERS) {
   puts $checks [format "figure hold_wns_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
 }
 
-# Check the constraints
-check_setup -verbose > $reports/$mode.check_setup.rpt
-set text [read [set file [open $reports/$mode.check_setup.rpt]]][close $file]
-if {[string trim $text] ne ""} {
-  puts $checks "FAIL constraints: check_setup reports gaps (see $mode.check_setup.rpt)"
-} else {
-  puts $checks "pass constraints: check_setup is clean"
-}
-
-# Check the macros
+# Check the constraints, macros and supplies
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    puts $checks "FAIL macro $name is not fixed ([$inst getPlacementStatus])"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    puts $checks "FAIL macro $name lies outside the core"
-  }
-  foreach other $macros {
-    set near [$other getBBox]
-    if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
-      puts $checks "FAIL macro $name overlaps [$other getName]"
-    }
-  }
-  lappend macros $inst
-}
-puts $checks "pass macros: [llength $macros] checked"
-
-# Check the supplies
-set open 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open
-      if {$open <= 10} { puts $checks "FAIL supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected" }
-    }
-  }
-}
+check_constraints $checks $reports $mode
+check_macros $checks $block
+set open [check_supply_pins $checks $block]
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     puts $checks "FAIL supply $net: $message"
@@ -108,26 +72,11 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # Report the global route's overflow
-# The last congestion report of the stage, written after its final incremental
-# route, lists each gcell edge over the adjusted capacity with its excess.
 if {$parasitics eq "global_routing"} {
-  set report $::env(BANK_REPORT_CONGESTION)
-  if {![file exists $report]} {
-    puts $checks "FAIL overflow: $report is missing"
-  } else {
-    set overflow 0
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-      if {[regexp {congestion:(\d+)} $line -> tracks]} { incr overflow $tracks }
-    }
-    close $file
-    puts $checks "figure grt_overflow_tracks $overflow"
-  }
+  report_overflow $checks $::env(BANK_REPORT_CONGESTION)
 }
 
 # Check the routed wires
-# The router's own markers are counted from its last report, since a fresh
-# check of the whole die repeats most of the last iteration.
 if {$parasitics eq "extracted"} {
   set antennas [check_antennas -report_file $reports/$mode.antennas.rpt]
   if {$antennas} {
@@ -135,25 +84,8 @@ if {$parasitics eq "extracted"} {
   } else {
     puts $checks "pass antennas: none"
   }
-  set markers 0
-  set file [open $::env(BANK_REPORT_DRC)]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} { incr markers }
-  }
-  close $file
-  puts $checks "figure router_markers $markers"
-  if {$markers} {
-    puts $checks "FAIL routing: $markers markers left by the router (see $::env(BANK_REPORT_DRC))"
-  } else {
-    puts $checks "pass routing: no markers left by the router"
-  }
-  set length 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { set length [expr {$length + [$wire getLength]}] }
-  }
-  puts $checks [format "figure wire_length_um %.0f" [expr {$length / double([$block getDbUnitsPerMicron])}]]
+  report_router_markers $checks $::env(BANK_REPORT_DRC)
+  report_wire_length $checks $block
 }
 
 # Report the area

@@ -1,5 +1,6 @@
 # Top timing and layout checks
 
+source [file join [file dirname [info script]] stage_checks.tcl]
 set reports $::env(TOP_REPORT_DIR)
 set mode $::env(TOP_REPORT_MODE)
 set stage $::env(TOP_REPORT_STAGE)
@@ -172,49 +173,14 @@ route_slack $checks east_strip_to_l2 -to [get_ports l2_*]
 if {$stage eq "floorplan"} {
   puts $checks "note constraints: not checked before the scan chains are stitched"
 } else {
-  check_setup -verbose > $reports/$mode.check_setup.rpt
-  set text [read [set file [open $reports/$mode.check_setup.rpt]]][close $file]
-  if {[string trim $text] ne ""} {
-    puts $checks "FAIL constraints: check_setup reports gaps (see $mode.check_setup.rpt)"
-  } else {
-    puts $checks "pass constraints: check_setup is clean"
-  }
+  check_constraints $checks $reports $mode
 }
 
-# Check the banks and memories
+# Check the banks, memories and supplies
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    puts $checks "FAIL macro $name is not fixed ([$inst getPlacementStatus])"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    puts $checks "FAIL macro $name lies outside the core"
-  }
-  foreach other $macros {
-    set near [$other getBBox]
-    if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
-      puts $checks "FAIL macro $name overlaps [$other getName]"
-    }
-  }
-  lappend macros $inst
-}
-puts $checks "pass macros: [llength $macros] checked"
+check_macros $checks $block
+set open [check_supply_pins $checks $block]
 
-# Check the supplies
-set open 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open
-      if {$open <= 10} { puts $checks "FAIL supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected" }
-    }
-  }
-}
 # Cells have no legal places before placement, so the grid's reach is judged after it.
 if {$stage ne "floorplan"} {
   foreach net {VDD VSS} {
@@ -237,47 +203,14 @@ if {$stage ne "floorplan"} {
 }
 
 # Report the global route's overflow
-# The last congestion report of the stage, written after its final incremental
-# route, lists each gcell edge over the adjusted capacity with its excess.
 if {$parasitics eq "global_routing"} {
-  set report $::env(TOP_REPORT_CONGESTION)
-  if {![file exists $report]} {
-    puts $checks "FAIL overflow: $report is missing"
-  } else {
-    set overflow 0
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-      if {[regexp {congestion:(\d+)} $line -> tracks]} { incr overflow $tracks }
-    }
-    close $file
-    puts $checks "figure grt_overflow_tracks $overflow"
-  }
+  report_overflow $checks $::env(TOP_REPORT_CONGESTION)
 }
 
 # Check the routed wires
-# The router's own markers are counted from its last report, since a fresh
-# check of the whole die repeats most of its last iteration.
-set block [ord::get_db_block]
 if {$parasitics eq "extracted"} {
-  set markers 0
-  set file [open $::env(TOP_REPORT_DRC)]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} { incr markers }
-  }
-  close $file
-  puts $checks "figure router_markers $markers"
-  if {$markers} {
-    puts $checks "FAIL routing: $markers markers left by the router (see $::env(TOP_REPORT_DRC))"
-  } else {
-    puts $checks "pass routing: no markers left by the router"
-  }
-  set length 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { set length [expr {$length + [$wire getLength]}] }
-  }
-  puts $checks [format "figure wire_length_um %.0f" [expr {$length / double([$block getDbUnitsPerMicron])}]]
+  report_router_markers $checks $::env(TOP_REPORT_DRC)
+  report_wire_length $checks $block
 }
 
 # Report the area
