@@ -51,25 +51,15 @@ foreach corner $::env(CORNERS) {
   puts $checks [format "figure hold_wns_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
 }
 
-# Check the constraints, macros and supplies
+# Check the constraints, macros, supplies and placement
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 check_constraints $checks $reports $mode
 check_macros $checks $block
 set open [check_supply_pins $checks $block]
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    puts $checks "FAIL supply $net: $message"
-  }
-}
+check_supply_grid $checks
 if {!$open} { puts $checks "pass supplies: every supply pin is connected" }
-
-# Check the placement
-if {[catch {check_placement -verbose} message]} {
-  puts $checks "FAIL placement: $message"
-} else {
-  puts $checks "pass placement: legal"
-}
+check_legality $checks
 
 # Report the global route's overflow
 if {$parasitics eq "global_routing"} {

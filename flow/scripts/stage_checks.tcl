@@ -95,3 +95,23 @@ proc report_wire_length {checks block} {
   }
   puts $checks [format "figure wire_length_um %.0f" [expr {$length / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Check that every cell and block reaches the grid
+proc check_supply_grid {checks} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      puts $checks "FAIL supply $net: $message"
+    } else {
+      puts $checks "pass supply $net: every cell and block reaches the grid"
+    }
+  }
+}
+
+# Check the placement
+proc check_legality {checks} {
+  if {[catch {check_placement -verbose} message]} {
+    puts $checks "FAIL placement: $message"
+  } else {
+    puts $checks "pass placement: legal"
+  }
+}

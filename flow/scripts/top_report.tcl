@@ -183,23 +183,13 @@ set open [check_supply_pins $checks $block]
 
 # Cells have no legal places before placement, so the grid's reach is judged after it.
 if {$stage ne "floorplan"} {
-  foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
-      puts $checks "FAIL supply $net: $message"
-    } else {
-      puts $checks "pass supply $net: every cell and block reaches the grid"
-    }
-  }
+  check_supply_grid $checks
 }
 if {!$open} { puts $checks "pass supplies: every supply pin is connected" }
 
 # Check the placement
 if {$stage ne "floorplan"} {
-  if {[catch {check_placement -verbose} message]} {
-    puts $checks "FAIL placement: $message"
-  } else {
-    puts $checks "pass placement: legal"
-  }
+  check_legality $checks
 }
 
 # Report the global route's overflow
