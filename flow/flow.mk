@@ -79,7 +79,7 @@ floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
 # clock tree and hold repair (mostly on scan paths) about 11% of the placed cell
 # area (bank-signoff-3: 4,802 um2 of cells placed, 5,312 routed). The outline
 # leaves room for both, so that the routed bank lands on 54%.
-$(BANK_OUTLINE): $(BANK_SYNTH) $(PROJECT_DIR)/scripts/bank_outline.py $(PROJECT_DIR)/flow/flow.mk
+$(BANK_OUTLINE): $(BANK_SYNTH) $(PROJECT_DIR)/scripts/bank_outline.py $(PROJECT_DIR)/scripts/layout_files.py $(PROJECT_DIR)/flow/flow.mk
 	$(PYTHON) $(PROJECT_DIR)/scripts/bank_outline.py $(BANK_SYNTH) $(addprefix --lef ,$(BANK_LEFS)) \
 	  --utilization 0.54 --growth 0.035 --later-growth 0.11 -o $@
 
@@ -96,7 +96,7 @@ $(BANK_RESULTS)/2_floorplan.odb: $(BANK_STAMPS)/floorplan
 place-bank: $(BANK_REPORTS)/place/verdict
 
 $(BANK_STAMPS)/place: $(BANK_RESULTS)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(BANK_STAMPS)/floorplan $(BANK_HOOKS)/scan_stitch.tcl $(BANK_HOOKS)/bank_spares.tcl --config $(BANK_CONFIG):Placement
+	@$(STAMP) $@ $(BANK_STAMPS)/floorplan $(BANK_HOOKS)/scan_stitch.tcl $(BANK_HOOKS)/scan_chains.tcl $(BANK_HOOKS)/bank_spares.tcl --config $(BANK_CONFIG):Placement
 
 $(BANK_RESULTS)/3_place.odb: $(BANK_STAMPS)/place
 	@echo "place-bank: global placement, scan chains, repair and legalization"

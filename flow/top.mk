@@ -110,7 +110,8 @@ $(TOP_SYNTH_NETLIST): $(TOP_STAMPS)/synth
 floorplan-top: $(TOP_REPORTS)/floorplan/verdict
 
 $(TOP_STAMPS)/outline: $(TOP_SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(TOP_SYNTH_NETLIST) $(TOP_BANK_LEF) $(PROJECT_DIR)/rtl/sfw_pkg.sv $(PROJECT_DIR)/scripts/top_floorplan.py
+	@$(STAMP) $@ $(TOP_SYNTH_NETLIST) $(TOP_BANK_LEF) $(PROJECT_DIR)/rtl/sfw_pkg.sv $(PROJECT_DIR)/scripts/top_floorplan.py \
+	  $(PROJECT_DIR)/scripts/layout_files.py
 
 $(TOP_FLOORPLAN)/floorplan.tcl $(TOP_FLOORPLAN)/outline.mk &: $(TOP_STAMPS)/outline
 	mkdir -p $(TOP_FLOORPLAN)
@@ -166,7 +167,7 @@ $(TOP_REPORTS)/floorplan/verdict: $(TOP_RESULTS)/2_floorplan.odb $(TOP_HOOKS)/to
 place-top: $(TOP_REPORTS)/place/verdict
 
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(TOP_STAMPS)/floorplan $(TOP_HOOKS)/top_scan_stitch.tcl $(TOP_HOOKS)/top_dont_use.tcl \
+	@$(STAMP) $@ $(TOP_STAMPS)/floorplan $(TOP_HOOKS)/top_scan_stitch.tcl $(TOP_HOOKS)/scan_chains.tcl $(TOP_HOOKS)/top_dont_use.tcl \
 	  --config $(TOP_CONFIG):Placement
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place

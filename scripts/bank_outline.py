@@ -6,35 +6,11 @@ import math
 import re
 import sys
 
+from layout_files import lef_sizes, netlist_cells
+
 ROW = 0.27
 SITE = 0.054
 TAP_PITCH = 25.0
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = (float(words[1]), float(words[3]))
-                    name = None
-    return sizes
-
-
-def netlist_masters(path):
-    cell = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(")
-    masters = []
-    with open(path) as netlist:
-        for line in netlist:
-            match = cell.match(line)
-            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                masters.append(match.group(1))
-    return masters
 
 
 def scan_twin(master):
@@ -65,7 +41,7 @@ def main():
     macro_area = 0.0
     macro_height = 0.0
     missing = set()
-    for master in netlist_masters(args.netlist):
+    for master, _ in netlist_cells(args.netlist):
         size = sizes.get(scan_twin(master))
         if size is None:
             missing.add(master)

@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from bank_outline import lef_sizes  # noqa: E402
+from layout_files import lef_sizes  # noqa: E402
 
 CHANNEL_MAX = 12.0
 BANKS = {"u_bank0": "N", "u_bank1": "N", "u_bank2": "FS", "u_bank3": "FS"}

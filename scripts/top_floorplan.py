@@ -6,6 +6,8 @@ import math
 import re
 import sys
 
+from layout_files import lef_sizes, netlist_cells
+
 ROW = 0.27
 SITE = 0.054
 TAP_PITCH = 25.0
@@ -37,33 +39,6 @@ EAST_STRIP_CELLS = [
     "u_l2_out.out_q*", "u_l2_out.skid_q*", "u_l2_out.out_valid_q*",
     "u_l2_out.skid_valid_q*", "u_l2_out.east_ready_q*", "u_l2_out.accepted_q*",
 ]
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = (float(words[1]), float(words[3]))
-                    name = None
-    return sizes
-
-
-def netlist_cells(path):
-    cell = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(")
-    skip = {"module", "input", "output", "inout", "wire", "assign"}
-    cells = []
-    with open(path) as netlist:
-        for line in netlist:
-            match = cell.match(line)
-            if match and match.group(1) not in skip:
-                cells.append((match.group(1), match.group(2).lstrip("\\")))
-    return cells
 
 
 def netlist_ports(path):
