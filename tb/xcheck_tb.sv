@@ -26,24 +26,7 @@ module xcheck_tb;
   int flushes = 0;
   bit checking = 1'b0;
 
-  almond_sfw dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .req_valid      (req_valid),
-    .req_ready      (req_ready),
-    .req_data       (req_data),
-    .req_flush_done (req_flush_done),
-    .l2_valid       (l2_valid),
-    .l2_ready       (l2_ready),
-    .l2_addr        (l2_addr),
-    .l2_half        (l2_half),
-    .l2_op          (l2_op),
-    .l2_word_en     (l2_word_en),
-    .l2_data        (l2_data),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  almond_sfw dut (.*);
 
   always #500ps clk = ~clk;
 
