@@ -13,11 +13,13 @@ include flow/flow.mk
 include flow/eco.mk
 include scripts/signoff.mk
 -include model/model.mk
+include formal/bank_tags/bank_tags.mk
+include formal/units/units.mk
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/almond_sfw.json"))["files"]))')
 MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: help lint xcheck ci ci-function ci-function-bank ci-function-top ci-flow ci-early signoff signoff-eco owncheck-eco
+.PHONY: help lint xcheck formal ci ci-function ci-function-bank ci-function-top ci-flow ci-early signoff signoff-eco owncheck-eco
 
 help:
 	@echo "make lint      lint the RTL"
@@ -40,6 +42,13 @@ xcheck:
 	$(call sim_run,$(XCHECK_BUILD)/files.f,xcheck_tb,1) > $(XCHECK_BUILD)/xcheck.log 2>&1 \
 	  || { grep -m3 'unknown:' $(XCHECK_BUILD)/xcheck.log; tail -3 $(XCHECK_BUILD)/xcheck.log; exit 1; }
 	@grep '^xcheck:' $(XCHECK_BUILD)/xcheck.log
+
+# Prove the design properties that the surviving mutants were argued from
+formal:
+	@status=0; \
+	$(MAKE) --no-print-directory formal-bank-tags || status=1; \
+	$(MAKE) --no-print-directory formal-units || status=1; \
+	exit $$status
 
 # Check function: bench and mutants at both levels
 ci-function-bank:
