@@ -114,3 +114,7 @@ bank-eco-release-1,sfw_bank,sign-off of the ECO in release mode,38.6,0,12.1,,0,6
 top-eco-release-1,almond_sfw,sign-off of the ECO in release mode,39.7,0,11.2,,0,12060,84634
 bank-release-1,sfw_bank,sign-off in release mode,38.6,0,12.1,,0,6709,29901
 top-release-1,almond_sfw,sign-off in release mode,39.7,0,11.2,,0,12060,84634
+bank-signoff-15,sfw_bank,sign-off (clean make signoff at 62f94f2),38.6,0,12.1,,0,6709,29901
+top-signoff-16,almond_sfw,sign-off (clean make signoff at 62f94f2),39.7,0,11.2,,0,12060,84634
+bank-eco-signoff-8,sfw_bank,sign-off of the ECO (clean make signoff at 62f94f2),38.6,0,12.1,,0,6709,29901
+top-eco-signoff-9,almond_sfw,sign-off of the ECO (clean make signoff at 62f94f2),39.7,0,11.2,,0,12060,84634
