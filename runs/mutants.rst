@@ -26,30 +26,119 @@ Survivors that remain
 ---------------------
 
 None of these is seen at the ports, for the reason given. No test was
-written for them.
+written for them, because a test cannot tell them from the design. The
+reasons were first argued by reading the RTL. The design property that each
+reason rests on was later put to a formal proof on the unmodified RTL (``make
+formal``, run formal-1, below).
 
-============================================  =====================================================================
-Survivor                                      Reason
-============================================  =====================================================================
-bank: ``sweep_dirty`` stuck at 1              A valid line always has a written bit: allocation sets one, and both
-                                              sweeps clear valid and written bits together
-bank, top: way 2 read enable stuck at 1       Read data are sampled only in the cycle after a read that an update
-                                              or a read-out issued, and the extra reads fall in other cycles
-bank: need bit ignored at capture             The need bit is cleared between marking and capture only by a
-                                              read-out issued earlier, which returns the same victim word
-bank, top: one line's valid bit left set      The line stays valid but clean, and a later update starts from the
-by a sweep                                    identity as a new line would. Only which line is evicted when changes,
+============================================  ==================================================  ========================
+Survivor                                      Reason                                              Formal job, result
+============================================  ==================================================  ========================
+bank: ``sweep_dirty`` stuck at 1              A valid line always has a written bit, because      ``written``: proved
+                                              allocation sets one and both sweeps clear valid
+                                              and written bits together
+bank, top: way 2 read enable stuck at 1       Read data are used only in the cycle after a read   ``bank_read``: proved
+                                              that an update or a read-out issued, and the
+                                              extra reads fall in other cycles
+bank: need bit ignored at capture             The need bit is cleared between marking and         ``bank_capture``: 35
+                                              capture only by a read-out issued earlier, which    cycles after reset only,
+                                              returns the same victim word                        not proved
+bank, top: one line's valid bit left set      The line stays valid but clean, and a later         ``evict``: proved for
+by a sweep                                    update starts from the identity as a new line       the part stated
+                                              would. Only which line is evicted when changes,
                                               which the specification leaves free
-top: one set's age reset loses priority       In the mutated netlist the sweep still writes the reset value to the
-over a touch                                  set's ages; only a touch of the set in the same cycle would now win,
-                                              and no update reaches the tag stage during the sweep
-top: ages reset on other sweep cycles         The set's ages still end at the reset value when the sweep ends
-top: coalescer entry 11 loaded every cycle    Entry 11 changes outside a write only while it is invalid, because a
-                                              waiting beat places at most 8 words, in entries 0 to 7
-top: ``upd_op`` register loaded every cycle   The bank reads ``upd_op`` only with ``upd_valid``
-============================================  =====================================================================
+top: one set's age reset loses priority       In the mutated netlist the sweep still writes the   ``credits``: proved at
+over a touch                                  reset value to the set's ages. Only a touch of      the bank
+                                              the set in the same cycle would now win, and no
+                                              update reaches the tag stage during the sweep
+top: ages reset on other sweep cycles         The set's ages still end at the reset value when    ``ages``: proved
+                                              the sweep ends
+top: coalescer entry 11 loaded every cycle    Entry 11 changes outside a write only while it is   ``coalesce``: proved
+                                              invalid, because a waiting beat places at most 8
+                                              words, in entries 0 to 7
+top: ``upd_op`` register loaded every cycle   The crossbar loads the op with every update it      ``xbar``: proved;
+                                              sends, so ``upd_op`` is right whenever              ``bank_op``: undecided
+                                              ``upd_valid`` is high, and the bank's stages take
+                                              the stale op in other cycles only while they are
+                                              not valid
+============================================  ==================================================  ========================
 
-These arguments were made by reading the RTL. None was proved by a tool.
+Formal jobs
+-----------
+
+Each job is a SymbiYosys proof by k-induction, with the macros' read data
+left free unless stated, reset low in the first cycle and the interface
+specification's rules as assumptions where a job needs them. Every job also
+runs on a copy of the RTL broken on purpose by a committed script, and must
+fail there. The tag unit's jobs have a cover run each, which shows that the
+state they talk about is reached. The jobs, their assumptions and their
+broken copies are described beside them, in ``formal/``.
+
+=============  ==================  ===============================================================  ============================
+Job            Unit                Property proved                                                  Broken copy
+=============  ==================  ===============================================================  ============================
+written        tag unit            Every valid line of a set that the tag sweep has passed has a    fails at step 3
+                                   written bit
+ages           tag unit            Every set's ages are all ones in the first cycle after the tag   fails at step 16
+                                   sweep
+evict          tag unit            No line is offered for eviction without a written bit            fails at step 20
+credits        bank                No update is in the tag stage during the tag sweep, when the     fails at step 5
+                                   top keeps the credit rule
+bank_read      bank                Way 2's read data are used only in the cycle after its read      fails at step 6
+                                   enable was high
+coalesce       coalescer           Entry 11, valid and not loaded, keeps its word (with the rank    fails at step 5
+               (two jobs)          bound of new words proved in a job of its own)
+xbar           crossbar            ``upd_valid`` of a bank is high only after ``send`` loaded the   fails at step 4
+                                   op with it
+bank_op        two banks           Banks given different ``upd_op`` while ``upd_valid`` is low     not caught (6 steps)
+                                   agree on every output: undecided
+bank_capture   bank                A capture into a word whose need bit is clear brings the word    not caught (32 steps)
+                                   the entry holds: bounded to 35 cycles
+=============  ==================  ===============================================================  ============================
+
+``make formal`` fails, because two jobs are open:
+
+- ``bank_op`` is undecided. Its induction fails on the comparison of the
+  stored entry words of the two banks, and the invariant that ties each
+  entry word to its macro row was not found. The first update reaches the
+  bank's B0 stage about 22 cycles after reset, so the 6-step base case
+  covers no update either. The first reading of this survivor, that the
+  bank reads ``upd_op`` only with ``upd_valid``, was wrong: the pipeline's
+  op registers (``b0_op_q`` to ``b3_op_q``) load in every cycle, so a stale
+  op does reach stages that are not valid. That they are then ignored
+  rests on reading the RTL.
+- ``bank_capture`` is a bounded check, not a proof. It passed every capture
+  in steps 0 to 34 after reset, which hold only a few updates, and its
+  broken copy (read-out without its settle cycles) was not caught in the 32
+  steps that its run reached, so the check has not been seen to fail.
+
+What the proofs lean on, and what they leave out:
+
+- ``credits`` holds only if the top drops its credits at the edge that
+  resets the bank. With the top's count cleared one edge earlier, a credit
+  returned in the bank's last cycle before reset is kept, and an update
+  reaches the tag stage in the second sweep cycle. The interface
+  specification (Bank reset) states that both levels reset at the same
+  edge. The crossbar's side of the credit rule was read, not proved.
+- ``coalesce`` assumes that wave beats arrive numbered 0 to 3 in order
+  (Interface specification, Packets), and that an empty or flush beat keeps
+  no lane from the second cycle after reset, which comes from the decode
+  RTL and was not proved on it. Without the beat order, a beat 1 after a
+  beat 3 changes entry 11 while it is valid and not loaded.
+- For the valid-bit mutants, the jobs show that the mutant leaves a valid
+  line with no written bit (``written`` fails on a copy with the mutant's
+  effect) and that such a line is still never evicted (``evict`` passes on
+  it). That a later update starts from the identity follows from the
+  written bits and was not stated as a property. With this mutant the
+  interface specification's rule that all lines are invalid when
+  ``ctl_flush_done`` pulses no longer holds inside the bank, though nothing
+  at the ports shows it.
+- For the ages mutant, a set's ages differ before the sweep reaches it.
+  That the outputs reading them are ignored then, without ``b0_valid`` or
+  an allocation, was argued from the RTL.
+- The proofs are of design properties. None proves a mutant equivalent to
+  the design at the ports, and the RTL's own immediate assertions were
+  removed from the models, so those are not proved here.
 
 The age-matrix survivor (number 31 of the top's draw, ``row_reset[8]`` of
 ``u_bank1.u_tags`` stuck at 0) was first read as a set whose ages are never
