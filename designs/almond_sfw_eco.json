@@ -51,6 +51,7 @@
       "+test=decode_limits",
       "+test=overflow",
       "+test=reset",
+      "+test=isolated_miss",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -18,9 +18,15 @@ module almond_sfw_tb;
   // Map placement in L2 (word addresses)
   localparam word_addr_t WORKLOAD_BASE = 37'h00_0800_0000;
   localparam word_addr_t RESET_BASE = 37'h00_0900_0000;
+  localparam word_addr_t ISOLATED_BASE = 37'h00_0A00_0000;
   localparam word_addr_t RANDOM_MIN_BASE = 37'h00_4000_0000;
   localparam word_addr_t RANDOM_OR_BASE = 37'h00_8000_0000;
   localparam int RANDOM_POOL_WORDS = 1 << 22;
+
+  // Isolated miss case
+  localparam int ISOLATED_WARM_LINES = 5;
+  localparam int ISOLATED_MISSES = 50;
+  localparam int ISOLATED_TAGS = ISOLATED_WARM_LINES + 3 * ISOLATED_MISSES;
 
   // Run settings
   real period_ns = 1.0;
@@ -395,6 +401,153 @@ module almond_sfw_tb;
     $display("FIGURE wave_interval_cycles %.2f", interval);
     if (interval > 4.0)
       fail($sformatf("steady waves were taken every %.2f cycles, more than 4.0", interval));
+  endtask
+
+  // Find the map row that holds a bank, set and tag, with one line a row and 64 rows to a tag
+  function automatic int unsigned isolated_row(input int unsigned bank, input int unsigned line_set,
+                                               input int unsigned tag);
+    return 64 * tag + 4 * line_set + (bank ^ (line_set % 4) ^ (line_set / 4));
+  endfunction
+
+  // Write the warm lines of set 15 at word 0 and each later line at one of words 1 to 7 in turn. A line and
+  // its victim then never share a word at 3 to 6 ways, so the victim's word is read out, never captured.
+  function automatic int unsigned isolated_word(input int unsigned tag);
+    return tag < ISOLATED_WARM_LINES ? 0 : 1 + (tag - 1) % 7;
+  endfunction
+
+  // Send a wave whose lanes take the listed words in turn
+  task automatic send_targets(input logic [DESC_INDEX_BITS-1:0] index, input descriptor_t desc,
+                              input int unsigned rows[$], input int unsigned words[$]);
+    lane_t lanes[WAVE_LANES];
+    for (int lane = 0; lane < WAVE_LANES; lane++)
+      lanes[lane] = make_lane(desc, 8 * words[lane % words.size()] + stimulus.below(8), rows[lane % rows.size()],
+                              LOD_BITS'(stimulus.below(256)));
+    send_wave(index, 4'd0, lanes);
+  endtask
+
+  // Send four hits to each bank in sets 0 to 14, with one hit of miss_bank replaced by a new line of set 15,
+  // or two hits by two words of that line
+  task automatic send_steady_wave(input logic [DESC_INDEX_BITS-1:0] index, input descriptor_t desc,
+                                  input int miss_bank, input bit two_words, inout int unsigned next_tag[BANKS]);
+    int unsigned rows[$];
+    int unsigned words[$];
+    int unsigned start[BANKS];
+    int unsigned step[BANKS];
+    int unsigned miss_slot;
+    int unsigned second_slot;
+    int unsigned line_set;
+    foreach (start[bank]) begin
+      start[bank] = stimulus.below(SETS - 1);
+      step[bank] = stimulus.between(1, 3);
+    end
+    miss_slot = stimulus.below(4);
+    second_slot = two_words ? (miss_slot + stimulus.between(1, 3)) % 4 : 4;
+    for (int slot = 0; slot < 4; slot++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bank == miss_bank && slot == miss_slot) begin
+          rows.push_back(isolated_row(bank, SETS - 1, next_tag[bank]));
+          words.push_back(isolated_word(next_tag[bank]));
+        end else if (bank == miss_bank && slot == second_slot) begin
+          rows.push_back(isolated_row(bank, SETS - 1, next_tag[bank]));
+          words.push_back((isolated_word(next_tag[bank]) + 4) % WORDS_PER_LINE);
+        end else begin
+          line_set = (start[bank] + slot * step[bank]) % (SETS - 1);
+          rows.push_back(isolated_row(bank, line_set, 0));
+          words.push_back(stimulus.below(WORDS_PER_LINE));
+        end
+      end
+    if (miss_bank >= 0)
+      next_tag[miss_bank]++;
+    send_targets(index, desc, rows, words);
+  endtask
+
+  // Print a phase's stalls and wave interval, and flag it if the input was held back
+  task automatic report_phase(input string name, input int unsigned first_wave, input int unsigned stalls_before,
+                              input int unsigned stall_limit, input real interval_limit, inout bit slow);
+    int unsigned last_wave;
+    int unsigned stalls;
+    real interval;
+    last_wave = board.waves - 1;
+    stalls = stall_cycles - stalls_before;
+    interval = real'(board.wave_cycles[last_wave] - board.wave_cycles[first_wave]) /
+               real'(last_wave - first_wave);
+    $display("isolated_miss: %0d %s waves from cycle %0d to %0d", last_wave - first_wave + 1, name,
+             board.wave_cycles[first_wave], board.wave_cycles[last_wave]);
+    $display("FIGURE isolated_miss_stall_cycles_%s %0d", name, stalls);
+    $display("FIGURE isolated_miss_wave_interval_cycles_%s %.2f", name, interval);
+    if (stalls > stall_limit || interval > interval_limit) begin
+      $display("isolated_miss: %s misses held the input back for %0d cycles, %.2f cycles a wave", name, stalls,
+               interval);
+      slow = 1;
+    end
+  endtask
+
+  // Run isolated misses on written lines beside a way that every hit reads
+  task automatic run_isolated_miss();
+    descriptor_t desc;
+    int unsigned next_tag[BANKS];
+    int unsigned rows[$];
+    int unsigned words[$];
+    int unsigned first_wave;
+    int unsigned stalls_before;
+    bit slow;
+    cycle_limit = 9500;
+    desc = make_map(ISOLATED_BASE, 64, 64 * ISOLATED_TAGS, 64, 12, OP_MIN);
+    declare_region(desc.base, map_words(desc), OP_MIN);
+    set_l2(L2_READY);
+    send_beat(descriptor_beat(7'd0, desc));
+
+    // Fill way 0 of sets 0 to 14 and five lines of set 15 in each bank
+    $display("isolated_miss: warm-up, %0d waves", BANKS * (1 + ISOLATED_WARM_LINES));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      rows.delete();
+      words.delete();
+      for (int line_set = 0; line_set < SETS - 1; line_set++) begin
+        rows.push_back(isolated_row(bank, line_set, 0));
+        words.push_back(line_set % WORDS_PER_LINE);
+      end
+      send_targets(7'd0, desc, rows, words);
+      for (int tag = 0; tag < ISOLATED_WARM_LINES; tag++)
+        send_targets(7'd0, desc, '{isolated_row(bank, SETS - 1, tag)}, '{isolated_word(tag)});
+      next_tag[bank] = ISOLATED_WARM_LINES;
+    end
+    idle(64);
+
+    // Miss in bank 0 once in 16 waves
+    $display("isolated_miss: one bank, %0d waves", 16 * ISOLATED_MISSES);
+    slow = 0;
+    first_wave = board.waves;
+    stalls_before = stall_cycles;
+    for (int wave = 0; wave < 16 * ISOLATED_MISSES; wave++) begin
+      send_steady_wave(7'd0, desc, wave % 16 == 15 ? 0 : -1, 0, next_tag);
+      if (wave % 200 == 199)
+        $display("isolated_miss: one bank, wave %0d at cycle %0d", wave + 1, cycle);
+    end
+    report_phase("one_bank", first_wave, stalls_before, 0, 4.0, slow);
+    idle(64);
+
+    // Miss in each bank once in 16 cycles, one bank a wave
+    $display("isolated_miss: all banks, %0d waves", 4 * ISOLATED_MISSES);
+    first_wave = board.waves;
+    stalls_before = stall_cycles;
+    for (int wave = 0; wave < 4 * ISOLATED_MISSES; wave++)
+      send_steady_wave(7'd0, desc, wave % BANKS, 0, next_tag);
+    report_phase("all_banks", first_wave, stalls_before, 0, 4.0, slow);
+    idle(64);
+
+    // Miss in bank 0 once in 16 waves with two written words a line
+    // A victim's second word needs a read-out while every cycle's update reads way 0. Its wait must end, at a
+    // cost of at most one input cycle a miss.
+    $display("isolated_miss: two words, %0d waves", 16 * ISOLATED_MISSES);
+    first_wave = board.waves;
+    stalls_before = stall_cycles;
+    for (int wave = 0; wave < 16 * ISOLATED_MISSES; wave++)
+      send_steady_wave(7'd0, desc, wave % 16 == 15 ? 0 : -1, 1, next_tag);
+    report_phase("two_words", first_wave, stalls_before, ISOLATED_MISSES,
+                 4.0 + real'(ISOLATED_MISSES) / real'(16 * ISOLATED_MISSES), slow);
+
+    if (slow)
+      fail("isolated misses on written lines lowered req_ready");
   endtask
 
   // Play a directed case from the reference model
@@ -782,6 +935,7 @@ module almond_sfw_tb;
     model_image = 0;
     case (test_name)
       "workload": run_workload();
+      "isolated_miss": run_isolated_miss();
       "reset": run_reset();
       "random": run_random();
       "same_word", "evict_pressure", "flush", "descriptor", "decode_limits", "overflow": begin

@@ -7,7 +7,7 @@ BENCH_RTL ?= rtl/sfw_pkg.sv $(sort $(wildcard rtl/models/*.sv)) $(sort $(filter-
 BENCH_SOURCES ?= tb/sfw_tb_pkg.sv tb/almond_sfw_tb.sv
 BENCH_DATA := $(wildcard tests/cases/*.hex)
 BENCH_RUNS ?= test=workload test=same_word test=evict_pressure test=flush test=descriptor test=decode_limits \
-              test=overflow test=reset test=random,seed=1 test=random,seed=2 test=random,seed=3
+              test=overflow test=reset test=isolated_miss test=random,seed=1 test=random,seed=2 test=random,seed=3
 BENCH_PERIOD_NS ?= 1
 BENCH_OBJ := $(BENCH_BUILD)/obj
 BENCH_BINARY := $(BENCH_OBJ)/V$(BENCH_TOP)
