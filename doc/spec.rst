@@ -315,10 +315,15 @@ The victim's words reach the entry in two ways.
   for the row ``{way, set, word}`` it will write, the update is marked to
   capture. At B4 it stores the row's old value (the newest colliding write,
   else the macro data) into the entry. The first capture wins. At most one
-  entry waits for any row.
+  entry waits for any row. The allocating update captures for the entry
+  that it takes. If the victim did not write the update's own word, and no
+  older entry waits for that row, it reads and captures the victim's lowest
+  written word instead, since the new line needs no old data. A victim with
+  one written word therefore never needs the read port.
 * Background read-out. The entry reads its remaining written words through
   its way's read port on cycles when no update reads that way, lowest entry
-  and lowest word first. The first read is sampled at the fourth edge after
+  and lowest word first. An update reads the macro only to merge into a
+  written word or to capture. The first read is sampled at the fourth edge after
   allocation at the earliest. The victim line's last write in flight commits
   by the third, because the victim is never the way that the previous update
   touched, so there is one cycle of margin. A read result does not overwrite a
@@ -369,6 +374,14 @@ Five credits therefore keep one update a cycle in a bank. The bank has 6
 credits and 6 eviction entries, so one victim being read out still leaves 5
 free entries and the bank runs at full rate. Each further victim in progress
 takes one update in five away until it leaves.
+
+The read port bounds a read-out's wait in the same way. While updates read
+its way on every cycle, a read-out waits at most until the next victim is
+taken. The
+two entries then leave one cycle in five without an update, and the
+read-out takes the first of them. Victims with more than one written word,
+in a way that every update reads, can therefore cost the input about one
+cycle a miss (``test=isolated_miss``, third phase).
 
 An eviction port moves one line in 8 cycles, and four banks together fill the
 L2 port's one half-line a cycle. A workload that misses on written lines
@@ -934,7 +947,7 @@ count at the SS corner with registers kept (``runs/sizing.rst``). ``WAYS`` = 5
 lands nearest 22,000 cells, so the bank has five data macros and the design
 24 macros in all.
 
-``make bench-ways`` runs the eleven testbench runs on copies of the RTL built
+``make bench-ways`` runs the twelve testbench runs on copies of the RTL built
 with 3, 4 and 6 ways. Every run passes at each count, except the sustained
 workload at 3 ways, which takes a wave every 4.49 cycles against 4.0 because
 its working set does not fit. Five ways, the built count, passes in

@@ -1,6 +1,6 @@
 --- a/rtl/sfw_bank.sv
 +++ b/rtl/sfw_bank.sv
-@@ -200,6 +200,7 @@
+@@ -206,6 +206,7 @@
      .evc_addr            (evc_addr),
      .evc_word            (evc_word),
      .evc_data            (evc_data),
@@ -8,7 +8,7 @@
      .evc_op              (evc_op),
      .ready               (ctl_ready),
      .credit_q            (upd_credit),
-@@ -224,8 +225,6 @@
+@@ -230,8 +231,6 @@
      );
    end
  
@@ -19,7 +19,7 @@
    // Arm the checks once reset has been seen, because a random start leaves
 --- a/rtl/sfw_bank_evict.sv
 +++ b/rtl/sfw_bank_evict.sv
-@@ -41,6 +41,7 @@
+@@ -43,6 +43,7 @@
    output logic [EVC_ADDR_BITS-1:0]       evc_addr,
    output logic [2:0]                     evc_word,
    output logic [WORD_BITS-1:0]           evc_data,
@@ -27,7 +27,7 @@
    output logic                           evc_op,
  
    input  logic                           ready,
-@@ -316,12 +317,13 @@
+@@ -323,12 +324,13 @@
      end
    end
  

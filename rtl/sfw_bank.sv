@@ -78,6 +78,7 @@ module sfw_bank
   logic                      word_written;
   logic                      victim_take;
   logic                      victim_word_written;
+  logic [2:0]                victim_first_word;
   logic                      alloc_valid;
   logic [WAYS-1:0]           alloc_way;
   logic [SET_BITS-1:0]       alloc_set;
@@ -106,6 +107,7 @@ module sfw_bank
     .word_written        (word_written),
     .victim_take         (victim_take),
     .victim_word_written (victim_word_written),
+    .victim_first_word   (victim_first_word),
     .alloc_valid         (alloc_valid),
     .alloc_way           (alloc_way),
     .alloc_set           (alloc_set),
@@ -123,6 +125,7 @@ module sfw_bank
   // B2 to B7 data path
   logic                           mark_capture;
   logic [ENTRIES-1:0]             mark_entry;
+  logic [2:0]                     mark_word;
   logic [WAYS-1:0]                update_read;
   logic [ROW_BITS-1:0]            update_address;
   logic [WAYS-1:0][WORD_BITS-1:0] read_data;
@@ -149,6 +152,7 @@ module sfw_bank
     .b0_written       (word_written),
     .b0_capture       (mark_capture),
     .b0_capture_entry (mark_entry),
+    .b0_read_word     (mark_word),
     .read_enable      (update_read),
     .read_address     (update_address),
     .read_data        (read_data),
@@ -179,8 +183,10 @@ module sfw_bank
     .word_written        (word_written),
     .victim_take         (victim_take),
     .victim_word_written (victim_word_written),
+    .victim_first_word   (victim_first_word),
     .mark_capture        (mark_capture),
     .mark_entry          (mark_entry),
+    .mark_word           (mark_word),
     .alloc_valid         (alloc_valid),
     .alloc_way           (alloc_way),
     .alloc_set           (alloc_set),

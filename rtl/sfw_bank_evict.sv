@@ -16,8 +16,10 @@ module sfw_bank_evict
   input  logic                           word_written,
   input  logic                           victim_take,
   input  logic                           victim_word_written,
+  input  logic [2:0]                     victim_first_word,
   output logic                           mark_capture,
   output logic [ENTRIES-1:0]             mark_entry,
+  output logic [2:0]                     mark_word,
 
   input  logic                           alloc_valid,
   input  logic [WAYS-1:0]                alloc_way,
@@ -86,19 +88,24 @@ module sfw_bank_evict
   logic                     evc_written_q;
 
   // Mark the update that overwrites a waiting victim word
+  // An allocating update needs no read of its own, so where its row holds nothing that is waiting, it reads
+  // the victim's lowest written word instead, and a one-word victim never waits for the read port.
   logic [ENTRIES-1:0] row_waiting;
   logic               new_capture;
   logic               old_capture;
+  logic               first_capture;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       row_waiting[e] = entry_valid_q[e] & (entry_set_q[e] == b0_set) & entry_need_q[e][b0_word]
                      & |(entry_way_q[e] & way_select);
     end
-    new_capture = victim_take & victim_word_written;
+    first_capture = victim_take & !victim_word_written & !(|row_waiting);
+    new_capture = victim_take & victim_word_written | first_capture;
     old_capture = !word_written & |row_waiting;
     mark_capture = b0_valid & (new_capture | old_capture);
     mark_entry = new_capture ? tail_q : row_waiting;
+    mark_word = first_capture ? victim_first_word : b0_word;
   end
 
   // Pick a word to read for each entry

@@ -18,6 +18,7 @@ module sfw_bank_merge
   input  logic                           b0_written,
   input  logic                           b0_capture,
   input  logic [ENTRIES-1:0]             b0_capture_entry,
+  input  logic [2:0]                     b0_read_word,
 
   output logic [WAYS-1:0]                read_enable,
   output logic [SET_BITS+2:0]            read_address,
@@ -81,6 +82,7 @@ module sfw_bank_merge
   logic                 b1_written_q;
   logic                 b1_capture_q;
   logic [ENTRIES-1:0]   b1_capture_entry_q;
+  logic [2:0]           b1_read_word_q;
 
   // B2 register: read in flight
   logic                 b2_valid_q;
@@ -92,6 +94,7 @@ module sfw_bank_merge
   logic                 b2_written_q;
   logic                 b2_capture_q;
   logic [ENTRIES-1:0]   b2_capture_entry_q;
+  logic [2:0]           b2_read_word_q;
 
   // B3 register: read data and forwarding selects
   logic                 b3_valid_q;
@@ -103,6 +106,7 @@ module sfw_bank_merge
   logic                 b3_written_q;
   logic                 b3_capture_q;
   logic [ENTRIES-1:0]   b3_capture_entry_q;
+  logic [2:0]           b3_read_word_q;
   logic [WORD_BITS-1:0] b3_read_q;
   logic [3:0]           b3_source_q;
 
@@ -146,12 +150,15 @@ module sfw_bank_merge
     b1_written_q <= b0_written;
     b1_capture_q <= b0_capture;
     b1_capture_entry_q <= b0_capture_entry;
+    b1_read_word_q <= b0_read_word;
   end
 
-  // B2: read the hit way
+  // B2: read the hit way for a merge or a capture
+  // An update that does neither leaves the read port to the eviction read-out. A capture can read another
+  // word of the victim than the one that the update writes.
   always_comb begin
-    read_enable = {WAYS{b1_valid_q}} & b1_way_q;
-    read_address = {b1_set_q, b1_word_q};
+    read_enable = {WAYS{b1_valid_q & (b1_written_q | b1_capture_q)}} & b1_way_q;
+    read_address = {b1_set_q, b1_read_word_q};
   end
 
   always_ff @(posedge clk) begin
@@ -163,6 +170,7 @@ module sfw_bank_merge
     b2_written_q <= b1_written_q;
     b2_capture_q <= b1_capture_q;
     b2_capture_entry_q <= b1_capture_entry_q;
+    b2_read_word_q <= b1_read_word_q;
   end
 
   // B3: select the read data and find the newest colliding write. Each older write moves on by one
@@ -178,9 +186,9 @@ module sfw_bank_merge
     for (int w = 0; w < WAYS; w++) begin
       read_word = read_word | ({WORD_BITS{b2_way_q[w]}} & read_data[w]);
     end
-    collide_b3 = same_row(b3_valid_q, b3_way_q, b3_set_q, b3_word_q, b2_way_q, b2_set_q, b2_word_q);
-    collide_write = same_row(write_valid_q, write_way_q, write_set_q, write_word_q, b2_way_q, b2_set_q, b2_word_q);
-    collide_b6 = same_row(b6_valid_q, b6_way_q, b6_set_q, b6_word_q, b2_way_q, b2_set_q, b2_word_q);
+    collide_b3 = same_row(b3_valid_q, b3_way_q, b3_set_q, b3_word_q, b2_way_q, b2_set_q, b2_read_word_q);
+    collide_write = same_row(write_valid_q, write_way_q, write_set_q, write_word_q, b2_way_q, b2_set_q, b2_read_word_q);
+    collide_b6 = same_row(b6_valid_q, b6_way_q, b6_set_q, b6_word_q, b2_way_q, b2_set_q, b2_read_word_q);
     source = '0;
     if (collide_b3) begin
       source[FROM_WRITE] = 1'b1;
@@ -202,6 +210,7 @@ module sfw_bank_merge
     b3_written_q <= b2_written_q;
     b3_capture_q <= b2_capture_q;
     b3_capture_entry_q <= b2_capture_entry_q;
+    b3_read_word_q <= b2_read_word_q;
     b3_read_q <= read_word;
     b3_source_q <= source;
   end
@@ -233,7 +242,7 @@ module sfw_bank_merge
   always_comb begin
     capture_valid = b3_valid_q & b3_capture_q;
     capture_entry = b3_capture_entry_q;
-    capture_word = b3_word_q;
+    capture_word = b3_read_word_q;
     capture_data = old_word;
   end
 

@@ -19,6 +19,7 @@ module sfw_bank_tags
   output logic                      word_written,
   output logic                      victim_take,
   output logic                      victim_word_written,
+  output logic [2:0]                victim_first_word,
 
   output logic                      alloc_valid,
   output logic [WAYS-1:0]           alloc_way,
@@ -71,6 +72,7 @@ module sfw_bank_tags
   logic [TAG_BITS-1:0]       victim_tag;
   logic                      victim_op;
   logic [WORDS_PER_LINE-1:0] victim_written;
+  logic [2:0]                first_written [WAYS];
   logic                      victim_dirty;
   logic [WORDS_PER_LINE-1:0] word_bit;
   logic [PAIRS-1:0]          touched_row;
@@ -118,6 +120,18 @@ module sfw_bank_tags
     end
   end
 
+  // Find each way's lowest written word
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      first_written[w] = '0;
+      for (int k = WORDS_PER_LINE - 1; k >= 0; k--) begin
+        if (written_row[w][k]) begin
+          first_written[w] = 3'(k);
+        end
+      end
+    end
+  end
+
   // Select the way and its victim
   always_comb begin
     way_select = hit_any ? hit : lru;
@@ -129,6 +143,10 @@ module sfw_bank_tags
       victim_tag = victim_tag | ({TAG_BITS{lru[w]}} & tag_row[w]);
       victim_op = victim_op | (lru[w] & op_row[w]);
       victim_written = victim_written | ({WORDS_PER_LINE{lru[w]}} & written_row[w]);
+    end
+    victim_first_word = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      victim_first_word = victim_first_word | ({3{lru[w]}} & first_written[w]);
     end
     victim_dirty = |(lru & valid_row) & |victim_written;
     victim_take = miss & victim_dirty;
