@@ -22,7 +22,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fak
 
 # Banks
 # The frozen bank ties evc_word_en high, and its timing view has no arc on
-# that pin, so the word-enable registers behind it are held constant here.
+# that pin, so the word-enable registers behind it are held constant in this
+# layout, which the ECO keeps. The ECO's final report drops this line.
 set_case_analysis 1 [get_pins u_bank*/evc_word_en]
 
 # Port environment

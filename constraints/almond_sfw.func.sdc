@@ -20,11 +20,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fak
 # Hold scan_en low: in this mode every flop captures its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
-# Banks
-# The frozen bank ties evc_word_en high, and its timing view has no arc on
-# that pin, so the word-enable registers behind it are held constant here.
-set_case_analysis 1 [get_pins u_bank*/evc_word_en]
-
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]

@@ -25,11 +25,6 @@ set_case_analysis 1 [get_ports scan_en]
 # sides, and it carries nothing that a shift depends on.
 set_case_analysis 1 [get_ports rst_n]
 
-# Banks
-# The frozen bank ties evc_word_en high, and its timing view has no arc on
-# that pin, so the word-enable registers behind it are held constant here.
-set_case_analysis 1 [get_pins u_bank*/evc_word_en]
-
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]

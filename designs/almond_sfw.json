@@ -69,7 +69,8 @@
   "flow": {
     "config": "flow/almond_sfw/config.mk",
     "sdc": [
-      "constraints/almond_sfw.func.sdc"
+      "constraints/almond_sfw.func.sdc",
+      "constraints/almond_sfw.frozen.sdc"
     ]
   },
   "goal": {

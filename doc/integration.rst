@@ -27,9 +27,16 @@ Top GDS (banks merged), DEF,      ``build/almond_sfw/final``            ``build/
 netlist, SPEF
 Top database                      ``build/almond_sfw/orfs/results/``    the same folder, ``eco`` in place of
                                   ``asap7/almond_sfw/base/6_final.odb`` ``base``
-Constraints by mode               ``constraints/almond_sfw.func.sdc``,  the same files
-                                  ``constraints/almond_sfw.shift.sdc``
+Constraints by mode               ``constraints/almond_sfw.func.sdc``   ``constraints/almond_sfw.func.sdc``
+                                  or ``almond_sfw.shift.sdc``, then     or ``almond_sfw.shift.sdc`` alone
+                                  ``almond_sfw.frozen.sdc``
 ================================  ====================================  ==========================================
+
+The frozen design's bank ties ``evc_word_en`` high and has no timing arc on
+that pin, so ``almond_sfw.frozen.sdc`` holds the pin constant by case
+analysis. In the ECO the pin comes from the bank's eviction output register,
+and the mode's constraints alone time its path to the word-enable registers
+of ``u_wbq``.
 
 Each Liberty view of the bank is written in a session that loads only its
 corner, from constraints without a driving cell, so its arcs carry the bank's

@@ -103,17 +103,26 @@ $(ECO_BANK_VIEWS)/sfw_bank.lef: $(ECO_BANK_FINAL)/sfw_bank.gds $(BANK_HOOKS)/ban
 
 # Top with the changed banks
 # The top's routed database is taken as it is. Its final report reads the
-# changed bank's timing views, and the GDS merge takes the changed bank.
+# changed bank's timing views, and the GDS merge takes the changed bank. The
+# route constraints lose the frozen bank's case analysis on evc_word_en, so
+# that the report times the path from that pin to the word-enable registers.
 eco-top: $(ECO_TOP_FINAL)/almond_sfw.gds
 
 $(ECO_STAMPS)/top: $(TOP_RESULTS)/6_final.gds $(ECO_BANK_VIEWS)/sfw_bank.lef FORCE
 	@$(STAMP) $@ $(TOP_STAMPS)/final $(ECO_BANK_FINAL)/sfw_bank.gds \
-	  $(ECO_BANK_VIEWS)/sfw_bank_slow.lib $(ECO_BANK_VIEWS)/sfw_bank_fast.lib
+	  $(ECO_BANK_VIEWS)/sfw_bank_slow.lib $(ECO_BANK_VIEWS)/sfw_bank_fast.lib $(PROJECT_DIR)/flow/eco.mk
 
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_STAMPS)/top
 	@echo "eco-top: final report and GDS of the top with the changed banks"
 	rm -rf $(ECO_TOP_RESULTS) && mkdir -p $(ECO_TOP_RESULTS)
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/
+	cp $(TOP_RESULTS)/6_1_fill.odb $(ECO_TOP_RESULTS)/
+	for sdc in 5_route.sdc 6_1_fill.sdc; do \
+	  grep -v '^set_case_analysis 1 .*evc_word_en' $(TOP_RESULTS)/$$sdc > $(ECO_TOP_RESULTS)/$$sdc; \
+	  grep -q '^set_case_analysis 1 .*evc_word_en' $(TOP_RESULTS)/$$sdc \
+	    || { echo "eco-top: FAIL, $$sdc has no case analysis on evc_word_en to drop"; exit 1; }; \
+	  ! grep -q 'evc_word_en' $(ECO_TOP_RESULTS)/$$sdc \
+	    || { echo "eco-top: FAIL, $$sdc still names evc_word_en"; exit 1; }; \
+	done
 	$(TOP_FLOW) FLOW_VARIANT=eco TOP_BANK_VIEWS=$(ECO_BANK_VIEWS) TOP_BANK_GDS=$(ECO_BANK_FINAL)/sfw_bank.gds \
 	  do-6_final.sdc do-6_report do-gds
 

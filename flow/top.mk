@@ -9,6 +9,7 @@ endif
 TOP_RTL = $(PROJECT_DIR)/rtl/sfw_pkg.sv \
           $(filter-out $(BANK_RTL),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/almond_sfw.flow.sdc
+TOP_FROZEN_SDC = $(PROJECT_DIR)/constraints/almond_sfw.frozen.sdc
 TOP_CONFIG = $(PROJECT_DIR)/flow/almond_sfw/config.mk
 TOP_HOOKS = $(PROJECT_DIR)/flow/scripts
 ASAP7_NLDM = $(ASAP7)/lib/NLDM
@@ -135,7 +136,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 # the slow corner alone is timed, on wires estimated from the placement.
 define top_report
 	@echo "$(1)-top: $(3) mode"
-	@TOP_REPORT_ODB=$(2) TOP_REPORT_MODE=$(3) TOP_REPORT_SDC=$(PROJECT_DIR)/constraints/almond_sfw.$(3).sdc \
+	@TOP_REPORT_ODB=$(2) TOP_REPORT_MODE=$(3) TOP_REPORT_SDC="$(PROJECT_DIR)/constraints/almond_sfw.$(3).sdc $(TOP_FROZEN_SDC)" \
 	  TOP_REPORT_DIR=$(TOP_REPORTS)/$(1) TOP_REPORT_STAGE=$(1) TOP_REPORT_PLATFORM=$(ASAP7) \
 	  TOP_REPORT_LIBS="$(call corner_libs,SS) $(TOP_MACRO_LIBS) $(TOP_BANK_LIB_SLOW)" \
 	  $(if $(4),TOP_REPORT_FAST_LIBS="$(call corner_libs,FF) $(TOP_MACRO_LIBS) $(TOP_BANK_LIB_FAST)" \

@@ -101,7 +101,9 @@ puts "flat_timing: [clock format [clock seconds] -format %T] reading the constra
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(FLAT_SDC)
+foreach sdc $::env(FLAT_SDC) {
+  read_sdc $sdc
+}
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }

@@ -151,7 +151,7 @@ FLAT_CROSSINGS_LINK = -hier
 flat_timer = $(if $(filter whole,$(6)),$(FLAT_WHOLE),$(FLAT_CROSSINGS))
 flat_link = $(if $(filter whole,$(6)),$(FLAT_WHOLE_LINK),$(FLAT_CROSSINGS_LINK))
 flat_log = $(5)/$(1)_$(2)$(if $(filter whole,$(6)),,_$(6)).log
-flat_command = PROJECT_DIR=$(PROJECT_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(4) FLAT_DIR=$(5) \
+flat_command = PROJECT_DIR=$(PROJECT_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(4)" FLAT_DIR=$(5) \
   FLAT_PART=$(6) FLAT_LINK_OPTIONS="$(flat_link)" \
   FLAT_CLOCKS=$(SIGNOFF_CLOCKS) FLAT_LIBS="$(call corner_libs,$(3)) $(FLAT_MACRO_LIBS)" \
   FLAT_TOP_NETLIST=$(SIGNOFF_TOP_NETLIST) FLAT_BANK_NETLIST=$(SIGNOFF_BANK_NETLIST) \
@@ -166,8 +166,10 @@ FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast \
 
 # The sessions are make targets of their own, so that make -j runs them side
 # by side; each takes about 3 GB.
-FLAT_FUNC_SDC = $(PROJECT_DIR)/constraints/almond_sfw.func.sdc
-FLAT_SHIFT_SDC = $(PROJECT_DIR)/constraints/almond_sfw.shift.sdc
+# The frozen design adds its bank constraint; the ECO's checks leave it out.
+FLAT_FROZEN_SDC ?= $(PROJECT_DIR)/constraints/almond_sfw.frozen.sdc
+FLAT_FUNC_SDC = $(PROJECT_DIR)/constraints/almond_sfw.func.sdc $(FLAT_FROZEN_SDC)
+FLAT_SHIFT_SDC = $(PROJECT_DIR)/constraints/almond_sfw.shift.sdc $(FLAT_FROZEN_SDC)
 FLAT_SESSION_TARGETS = flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast flat-case flat-crossings
 .PHONY: flat-prepare $(FLAT_SESSION_TARGETS)
 

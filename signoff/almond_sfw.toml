@@ -11,11 +11,11 @@ gds = "build/almond_sfw/final/almond_sfw.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/almond_sfw.func.sdc"]
+sdc = ["constraints/almond_sfw.func.sdc", "constraints/almond_sfw.frozen.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/almond_sfw.shift.sdc"]
+sdc = ["constraints/almond_sfw.shift.sdc", "constraints/almond_sfw.frozen.sdc"]
 
 # Hardened bank, placed four times
 [[macro]]

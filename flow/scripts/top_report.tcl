@@ -27,7 +27,9 @@ puts "top_report: $stage, $mode mode, [expr {$tree ? {slow and fast corners} : {
 if {$tree} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(TOP_REPORT_SDC)
+foreach sdc $::env(TOP_REPORT_SDC) {
+  read_sdc $sdc
+}
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
