@@ -82,7 +82,9 @@ each level registers it once more, so both levels leave reset on the same
 edge. A bank placed in another top needs its ``rst_n`` from a register on the
 same clock. ``req_ready`` is low in every cycle in which the logic behind it
 is in reset, and until every bank reports ``ctl_ready`` (interface
-specification, Reset).
+specification, Reset). At power-up, L2 must hold ``l2_ready`` low until cycle
+``c+3`` of the first reset, because until then ``l2_*`` carry the registers'
+random state.
 
 The top has 80 scan chains of at most 537 flops, on ``scan_in[79:0]`` and
 ``scan_out[79:0]`` with ``scan_en``. Chains 0 to 23 are the top's own, and

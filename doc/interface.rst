@@ -129,7 +129,8 @@ Each active lane of a wave becomes at most one byte update of the map.
 #. ``cell = (cell_y * pitch + cell_x) mod 2**27``.
 #. The word address is ``(base + (cell >> 3)) mod 2**37``, the byte within
    the word is ``cell & 7``, the L2 line address is the word address shifted
-   right by 3 and the word within the line is its low 3 bits.
+   right by 3 and the word within the line is its low 3 bits. Byte ``k`` of a
+   word lies in its bits ``8k+7:8k``.
 #. ``mip = min(max(lod[7:4], min_lod), max(mip_count, 1) - 1)``, and for a
    mip-used map also ``min(mip, 7)``.
 #. A min-mip map (op 0) receives the byte ``mip`` and merges by minimum. A
@@ -172,7 +173,15 @@ A flush covers all beats taken before the flush beat. After the flush beat
 is taken, ``req_ready`` stays low up to and including the cycle in which
 ``req_flush_done`` is high. That cycle comes after L2 has taken all writes
 that hold an update covered by the flush, so the image rule above holds in
-it. Each flush gives one pulse, even when there is nothing to write.
+it. Each flush gives one pulse, even when there is nothing to write. While
+``l2_ready`` stays high, the pulse comes within 800 cycles of the flush beat,
+even with every line of every bank written in all eight words. Those 320
+lines leave as 640 half-line writes, and each bank's eviction port moves its
+80 lines at eight words a line, so the ports need 640 cycles. About 30 more
+pass on the flush's way to the banks, from the sweep's first set to the first
+L2 write, and from the last write to the pulse. The queue's two single-port
+macros, shared by the four banks, lose about one cycle in eight, and the
+bound allows for that.
 Beats taken after the pulse are processed as usual. After the pulse, no L2
 write carries an update taken before the flush beat, so software can clear a
 map in L2 and start it again once it sees the pulse.
@@ -202,10 +211,17 @@ behind the request port is in reset. ``req_flush_done`` is low from ``c+3``
 until a flush taken after the reset completes.
 
 A beat offered in the first cycle after reset is held by the sender, as the
-request port requires, and taken when ``req_ready`` rises. A write offered on
-``l2_*`` before reset can stay offered up to cycle ``c+2``. If L2 takes it, it
-is a complete write of updates taken before the reset. From ``c+3``,
-``l2_valid`` is low until updates taken after the reset are written back.
+request port requires, and taken when ``req_ready`` rises. At power-up, L2
+must hold ``l2_ready`` low until cycle ``c+3`` of the first reset, because
+until then ``l2_*`` carry the registers' random state. The block cannot hold
+``l2_valid`` low sooner without a path from ``rst_n`` to ``l2_valid``, for
+which the port budgets leave 1000 - 400 - 550 - 30 = 20 ps. At a later
+reset, a write offered on ``l2_*`` before the reset can stay offered up to
+cycle ``c+2``. If L2 takes it, it is a complete write of updates taken before
+the reset. From cycle ``a+3``, where ``a`` is the first cycle with ``rst_n``
+low, ``l2_valid`` is low, and an offer not yet taken is withdrawn without a
+transfer. It stays low until updates taken after the reset are written
+back.
 
 Reset discards all beats, updates and queued lines in flight. After the next
 ``req_flush_done``, each byte of L2 therefore holds its earlier value merged
@@ -228,6 +244,10 @@ When all updates hit in their banks and each wave has at most 16 distinct words
 spread four to a bank, the block takes one beat a cycle, one wave every 4
 cycles. The sustained workload must show at most 4.0 cycles per wave taken,
 and the testbench measured 4 in the bank's sign-off run (bank-signoff-2).
+That workload is a min-mip map of 256 by 64 cells at a pitch of 256
+(``mip_count`` 12). It sends 128 waves of 4-row by 32-cell blocks, two lanes a
+word, over every block in row order, then 128 waves of such blocks at random
+positions, and it is measured over the second 128 (``test=workload``).
 A wave with more distinct words, an uneven spread over the banks, misses on
 written lines or L2 back-pressure all lower ``req_ready`` for a while, and
 do not lose updates.
@@ -351,9 +371,11 @@ Requests that meet
        carries the old value, and the new word starts from the identity.
    * - A line evicted and written again
      - It is held again as a new line. Both copies reach L2, in any order.
-   * - One address used with both ops between two flushes
-     - Not allowed. The two ops are kept as separate lines and L2 then
-       depends on their order.
+   * - One map byte updated with both ops between two flushes
+     - Not allowed, and that byte then depends on the order of the writes.
+       The two ops are kept as separate lines, and each word carries the
+       identity in the bytes that its op did not write, so other bytes of
+       the word and the line are not affected.
    * - A descriptor write and a wave
      - A wave whose beat 0 is taken after the write uses the new descriptor,
        even in the next cycle. Earlier waves use the old one.

@@ -65,7 +65,7 @@ The ECO
 (``build/eco/sfw_bank/final`` and ``build/eco/almond_sfw/final``), with the
 four-state check, the lint and the bank's equivalence on the patched RTL, and
 adds ``make bench-eco``. That target
-runs the eleven testbench runs on the patched RTL and testbench, then the
+runs the twelve testbench runs on the patched RTL and testbench, then the
 patched testbench on the frozen RTL, which must fail on a word enable that is
 high for an identity word. The chain tables are the frozen ones, because the
 ECO does not touch the chains. ``make signoff-eco`` runs these checks after

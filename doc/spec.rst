@@ -949,8 +949,9 @@ lands nearest 22,000 cells, so the bank has five data macros and the design
 
 ``make bench-ways`` runs the twelve testbench runs on copies of the RTL built
 with 3, 4 and 6 ways. Every run passes at each count, except the sustained
-workload at 3 ways, which takes a wave every 4.49 cycles against 4.0 because
-its working set does not fit. Five ways, the built count, passes in
+workload at 3 ways, which takes a wave every 4.49 cycles against 4.0 with the
+default seed (1) because its working set does not fit. Its random second
+half varies with the seed: seeds 1 to 26 gave 4.27 to 4.83 cycles a wave. Five ways, the built count, passes in
 ``make bench``.
 
 The top's own logic is about three times its first estimate. The coalescer's
