@@ -363,20 +363,39 @@ the pipeline model. The entries follow the RTL:
   when the entry is taken.
 * The allocating update is marked to capture into the entry that it takes,
   when the victim wrote the update's word.
+* The allocating update is also marked for the entry that it takes when the
+  victim did not write the update's word and no entry waits for the update's
+  row. It then reads and captures the victim's lowest written word (row of
+  way, set and that word) in place of its own row, while its write still goes
+  to its own row. A victim with one written word then needs no read-out.
 * Any other update is marked only while its own word is unwritten and an
   entry of its way and set still needs that word. The mark is the vector of
   such entries, and the RTL asserts that it has at most one bit set
   (``more than one entry waits for one row``). The model stops there as well,
   unless ``MARK_EVERY_WAITING_ENTRY`` is set, which marks every such entry as
   the multi-hot vector would.
+* An update reads the macro in B1 only when it merges (its word is written)
+  or captures. The row that it reads is the row that it captures, and that
+  row is compared with the write register, B6 and B7 for forwarding. Its write
+  and the forwarding to later updates use its own row.
 * A capture is stored only in a valid entry that still needs the word. A
   read-out is issued by each way for the lowest-indexed entry with a settle
-  count of 0 and its lowest needed unread word, on an edge where B1 does not
-  read that way, and lands at the next edge only if the word is still needed.
+  count of 0 and its lowest needed unread word, on an edge where B1 holds no
+  update that reads that way, and lands at the next edge only if the word is
+  still needed.
 * The entries form a circular queue. The head sends word by word, each word
   once it is no longer needed, and is freed with its last word.
 * Replacement is a true LRU order over ``WAYS`` ways, as the age matrix gives,
   and the run starts with every way holding a fully written line.
+
+Two cover properties show the changed rule. One is an allocating
+update in B3 that is about to store the victim's lowest written word into the
+entry that it took. The other is a read-out started on the edge that moves an
+update of the same way out of B1 while that update does not read. With
+two-word lines the second case cannot occur, because the line's other word is
+then written and an entry that needs it is captured before a read-out can
+start, so that cover holds trivially at those sizes (``WORDS < 3``). The
+search at ``2-2-2-4-2-one-live`` without that guard reached no such state.
 
 Each state must also drain within ``10 + 2 * ENTRIES * WORDS`` edges with no
 update and ``evc_ready`` high. That implies the liveness property, and it is
@@ -385,13 +404,16 @@ the search and does not finish beyond a few million states. A size named
 ``live`` proves the liveness property as well, and one named ``drain``
 relies on the drain check.
 
-``make model-rtl-rule`` runs the sizes below one after the other on 8
-threads, each with a time-out of 35 min, and fails if any size reports an
-error, misses a cover property or runs out of time. ``make
+``make model-rtl-rule`` runs the sizes below one after the other on
+``MODEL_RTL_THREADS`` threads (8 unless set), each with a time-out of 35 min,
+and fails if any size reports an error, misses a cover property or runs out
+of time. ``make
 model-rtl-rule-SIZE MODEL_RTL_SIZES=SIZE`` runs another size, named
 ways-words-entries-updates-values-mark-progress, where values is the number
 of update values. The target is not part of ``make model``, because it takes
-about 19 minutes.
+about 36 minutes on 4 threads. The times below were measured on 4 threads
+(``MODEL_RTL_THREADS=4``) after the lowest-word capture was added, except in
+the last row.
 
 .. list-table::
    :header-rows: 1
@@ -405,54 +427,57 @@ about 19 minutes.
    * - ``2-2-2-4-2-one-live``
      - 2, 2, 2
      - 4, 2
-     - 1,593,804
-     - 72 s
+     - 1,608,116
+     - 98 s
      - pass, liveness proved
    * - ``3-2-2-4-2-one-live``
      - 3, 2, 2
      - 4, 2
-     - 4,865,355
-     - 275 s
+     - 4,867,631
+     - 379 s
      - pass, liveness proved
    * - ``2-4-2-4-2-one-drain``
      - 2, 4, 2
      - 4, 2
-     - 34,648,834
-     - 525 s
+     - 35,045,276
+     - 1,134 s
      - pass
    * - ``2-2-3-4-2-all-live``
      - 2, 2, 3
      - 4, 2
-     - 2,544,135
-     - 128 s
+     - 2,627,229
+     - 188 s
      - pass, liveness proved
    * - ``3-2-3-5-1-one-drain``
      - 3, 2, 3
      - 5, 1
-     - 5,470,246
-     - 120 s
+     - 5,506,954
+     - 243 s
      - pass
    * - ``2-2-3-4-2-one-live``
      - 2, 2, 3
      - 4, 2
-     - 3,945
-     - 1 s
+     - 53,551
+     - 2 s
      - fails, ``more than one entry waits for one row``
    * - ``5-2-2-4-2-one-drain``
      - 5, 2, 2
      - 4, 2
      - 24,861,539
-     - 548 s
-     - fails, cover ``two eviction entries from one way`` not reached, no error
+     - 1,146 s
+     - fails, covers ``two eviction entries from one way`` and
+       ``allocating update captures the victim's lowest written word`` not
+       reached, no error
    * - ``5-2-2-6-1-one-drain``
      - 5, 2, 2
      - 6, 1
      - 227,094,565
      - 9,004 s
-     - pass, on 6 threads with a time-out of 10,800 s
+     - pass, on 6 threads with a time-out of 10,800 s, before the lowest-word
+       capture was added
 
 The first five sizes are the target's list, and they ran as one call of the
-target, which took 19 minutes in all with compilation. The last three are not
+target, which took 36 minutes in all with compilation. The last three are not
 in the list: the sixth is the case below, and the five-way sizes either miss
 the case or take two and a half hours. The last row was made by::
 
@@ -487,8 +512,9 @@ resident in ways 0 and 1, all words written, way 0 is the oldest and
    * - 2
      - A word 1
      - At edge 4 A misses and C, written in word 0 only, leaves way 0 for
-       entry 1. C never wrote word 1, so the update is marked to capture A's
-       old word 1 into entry 0
+       entry 1. C never wrote word 1, and entry 0 still waits for that row,
+       so the update is marked to capture A's old word 1 into entry 0 in
+       place of C's lowest written word
    * - 3
      - A word 0
      - At edge 5 word 0 of the new A is unwritten. Entry 0 still needs row
@@ -513,15 +539,19 @@ bench cannot run at 2 ways, so the trace is no testbench case.
 
 At five ways, the built count, four updates cannot reach two entries of one
 way, because the true LRU makes a way the oldest again only after the four
-other ways have been touched, and that run fails on its cover property.
-With six updates and one value the search reached two entries of one way
-(cover ``two eviction entries from one way``, 32,256 times) and every entry
-busy, and passed every check: no error, the RTL's assertion never fired,
-and every state drained. Its cover ``two entries marked by one update`` is
-true in every state by construction when only one entry is marked, so its
-count (equal to the states) says nothing.
+other ways have been touched, and that run fails on two cover properties.
+The lowest-word capture needs a line allocated in the run to be evicted
+again, which is out of reach for the same reason. Before the lowest-word
+capture was added, the search with six updates and one value reached two
+entries of one way (cover ``two eviction entries from one way``, 32,256
+times) and every entry busy, and passed every check: no error, the RTL's
+assertion never fired, and every state drained. Its cover ``two entries
+marked by one update`` is true in every state by construction when only one
+entry is marked, so its count (equal to the states) says nothing.
 
 Each of these faults was planted once in a scratch copy, which is not kept.
+The first seven rows were run before the lowest-word capture was added, and
+the last three on 4 threads after it.
 
 .. list-table::
    :header-rows: 1
@@ -550,15 +580,29 @@ Each of these faults was planted once in a scratch copy, which is not kept.
    * - Drain bound of 6 edges
      - 2 ways, 2 entries, 4 updates
      - the drain check fails
+   * - Lowest-word capture reads the update's own row
+     - 2 ways, 2 entries, 4 updates
+     - ``evicted word differs from the reference`` (4 s)
+   * - Lowest-word capture compared for forwarding at the update's own row
+     - 2 ways, 2 entries, 4 updates
+     - ``evicted word differs from the reference`` (26 s)
+   * - Allocating update captures at its own word only
+     - 2 ways, 2 entries, 4 updates
+     - cover ``allocating update captures the victim's lowest written word``
+       missed, no data error (1,593,804 states)
 
 The settle count matters only at 2 ways. At three ways the allocating
-update's own read holds the way's port on the first edge after allocation,
+update's own read holds the way's port on the first edge after allocation
+(an update that takes an entry is always marked, so it always reads),
 so even a read-out issued as early as possible samples the macro after the
 victim's last write. A second capture of one word always carries the same
 old value as the first, because no write of that row can come between them,
-so dropping first-capture-wins changed nothing. The testbench catches the
-missing mark at five ways (``test=evict_pressure`` fails on a copy of the
-RTL with the mark removed).
+so dropping first-capture-wins changed nothing. A lowest-word capture that
+reads the update's own row stores stale data. One that captures at the
+update's own word is dropped by the need bit, and the read-out then fetches
+the word, so only the cover shows it. The testbench catches the missing mark
+at five ways (``test=evict_pressure`` fails on a copy of the RTL with the
+mark removed).
 
 Cases for the testbench
 -----------------------

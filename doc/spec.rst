@@ -319,7 +319,7 @@ The victim's words reach the entry in two ways.
   that it takes. If the victim did not write the update's own word, and no
   older entry waits for that row, it reads and captures the victim's lowest
   written word instead, since the new line needs no old data. A victim with
-  one written word therefore never needs the read port.
+  one written word then needs no read-out.
 * Background read-out. The entry reads its remaining written words through
   its way's read port on cycles when no update reads that way, lowest entry
   and lowest word first. An update reads the macro only to merge into a

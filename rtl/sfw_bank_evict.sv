@@ -89,7 +89,7 @@ module sfw_bank_evict
 
   // Mark the update that overwrites a waiting victim word
   // An allocating update needs no read of its own, so where its row holds nothing that is waiting, it reads
-  // the victim's lowest written word instead, and a one-word victim never waits for the read port.
+  // the victim's lowest written word instead, and a one-word victim then needs no read-out.
   logic [ENTRIES-1:0] row_waiting;
   logic               new_capture;
   logic               old_capture;

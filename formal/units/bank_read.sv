@@ -14,6 +14,8 @@ module bank_read_check
   input logic [WAYS-1:0]                drain_enable,
   input logic                           b2_valid_q,
   input logic [WAYS-1:0]                b2_way_q,
+  input logic                           b2_written_q,
+  input logic                           b2_capture_q,
   input logic [WAYS-1:0]                entry_way_q [ENTRIES],
   input logic [WORDS_PER_LINE-1:0]      land_hit [ENTRIES]
 );
@@ -29,8 +31,8 @@ module bank_read_check
 
   always_ff @(posedge clk) begin
     if (armed) begin
-      // Sample the way in B2 only after a read
-      if (b2_valid_q && b2_way_q[WAY]) begin
+      // Sample the way in B2 for a merge or a capture only after a read
+      if (b2_valid_q && b2_way_q[WAY] && (b2_written_q || b2_capture_q)) begin
         assert ($past(read_enable));
       end
 
@@ -53,6 +55,8 @@ bind sfw_bank bank_read_check #(.WAYS(WAYS), .ENTRIES(ENTRIES)) u_bank_read_chec
   .drain_enable   (drain_enable),
   .b2_valid_q     (u_merge.b2_valid_q),
   .b2_way_q       (u_merge.b2_way_q),
+  .b2_written_q   (u_merge.b2_written_q),
+  .b2_capture_q   (u_merge.b2_capture_q),
   .entry_way_q    (u_evict.entry_way_q),
   .land_hit       (u_evict.land_hit)
 );

@@ -33,8 +33,8 @@ BREAKS = [
 
     # Read the macro from B0, one cycle early
     ("bank_read", "sfw_bank_merge.sv",
-     "    read_enable = {WAYS{b1_valid_q}} & b1_way_q;",
-     "    read_enable = {WAYS{b0_valid}} & b0_way;"),
+     "    read_enable = {WAYS{b1_valid_q & (b1_written_q | b1_capture_q)}} & b1_way_q;",
+     "    read_enable = {WAYS{b0_valid & (b0_written | b0_capture)}} & b0_way;"),
 ]
 
 

@@ -45,6 +45,7 @@ type
     valid: boolean;
     line: line_t;
     word: word_t;
+    read_word: word_t;
     value: value_t;
     way: way_t;
     written: boolean;
@@ -156,6 +157,16 @@ begin
   return oldest;
 end;
 
+function LowestWritten(var t: tag_t): word_t;
+begin
+  for x: word_t do
+    if t.written[x] then
+      return x;
+    end;
+  end;
+  return 0;
+end;
+
 procedure Touch(var s: bank_t; way: way_t);
 begin
   for w: way_t do
@@ -166,21 +177,21 @@ begin
   s.rank[way] := 0;
 end;
 
--- Collisions of the update in B3 with the writes after it
+-- Collisions of the row that the update in B3 read with the writes after it
 function HitsWriteRegister(var s: bank_t): boolean;
 begin
   return s.write_register.valid & s.write_register.way = s.b3.way
-       & s.write_register.word = s.b3.word;
+       & s.write_register.word = s.b3.read_word;
 end;
 
 function HitsB6(var s: bank_t): boolean;
 begin
-  return s.b6.valid & s.b6.way = s.b3.way & s.b6.word = s.b3.word;
+  return s.b6.valid & s.b6.way = s.b3.way & s.b6.word = s.b3.read_word;
 end;
 
 function HitsB7(var s: bank_t): boolean;
 begin
-  return s.b7.valid & s.b7.way = s.b3.way & s.b7.word = s.b3.word;
+  return s.b7.valid & s.b7.way = s.b3.way & s.b7.word = s.b3.read_word;
 end;
 
 function Drained(var s: bank_t): boolean;
@@ -224,6 +235,8 @@ var
   victim: way_t;
   word_written: boolean;
   victim_take: boolean;
+  first_capture: boolean;
+  read_word: word_t;
   new_capture: boolean;
   old_capture: boolean;
   waiting: array [entry_t] of boolean;
@@ -275,7 +288,6 @@ begin
       word_written := hit & tags[way].written[b0.word];
       victim_take := !hit & tags[victim].valid
                    & exists x: word_t do tags[victim].written[x] end;
-      new_capture := victim_take & tags[victim].written[b0.word];
       full := FreeEntries(s) = 0;
 
       -- Find the entries of the way that still need this row
@@ -287,6 +299,11 @@ begin
         end;
       end;
       old_capture := !word_written & waiting_count > 0;
+
+      -- Capture the lowest written victim word when no entry waits for the update row
+      first_capture := victim_take & !tags[victim].written[b0.word] & waiting_count = 0;
+      new_capture := (victim_take & tags[victim].written[b0.word]) | first_capture;
+      read_word := first_capture ? LowestWritten(tags[victim]) : b0.word;
       if old_capture & !new_capture & waiting_count > 1 & !MARK_EVERY_WAITING_ENTRY then
         error "more than one entry waits for one row";
       end;
@@ -299,7 +316,7 @@ begin
     for e: entry_t do
       capture_hit[e] := false;
     end;
-    if b3.valid then
+    if b3.valid & (b3.written | b3.capture) then
       previous := b3.read_data;
       if HitsB7(s) then
         previous := b7.value;
@@ -312,7 +329,7 @@ begin
       end;
       if b3.capture then
         for e: entry_t do
-          capture_hit[e] := b3.mark[e] & entries[e].valid & entries[e].need[b3.word];
+          capture_hit[e] := b3.mark[e] & entries[e].valid & entries[e].need[b3.read_word];
         end;
       end;
     end;
@@ -323,14 +340,14 @@ begin
       if readout[w].valid then
         landing := readout[w].entry;
         land_hit[w] := entries[landing].need[readout[w].word]
-                     & !(capture_hit[landing] & b3.word = readout[w].word);
+                     & !(capture_hit[landing] & b3.read_word = readout[w].word);
       end;
     end;
 
     -- Issue one read-out a way, lowest entry and word first, where B1 leaves the port idle
     for w: way_t do
       ClearReadout(issue[w]);
-      if !(b1.valid & b1.way = w) then
+      if !(b1.valid & b1.way = w & (b1.written | b1.capture)) then
         for e: entry_t do
           if !issue[w].valid & entries[e].valid & entries[e].way = w & entries[e].settle = 0 then
             for x: word_t do
@@ -358,8 +375,8 @@ begin
     -- Store captured and landed words
     for e: entry_t do
       if capture_hit[e] then
-        entries[e].data[b3.word] := previous;
-        entries[e].need[b3.word] := false;
+        entries[e].data[b3.read_word] := previous;
+        entries[e].need[b3.read_word] := false;
       end;
     end;
     for w: way_t do
@@ -414,6 +431,7 @@ begin
       undefine next_b1.line;
       next_b1.way := way;
       next_b1.written := word_written;
+      next_b1.read_word := read_word;
       next_b1.age := b0.age + 1;
       next_b1.capture := new_capture | old_capture;
       if new_capture then
@@ -473,7 +491,9 @@ begin
     b2 := b1;
     if b1.valid then
       b2.age := b1.age + 1;
-      b2.read_data := macro[b1.way][b1.word];
+      if b1.written | b1.capture then
+        b2.read_data := macro[b1.way][b1.read_word];
+      end;
     end;
     b1 := next_b1;
 
@@ -589,6 +609,7 @@ end;
 
 alias
   b1: bank.b1;
+  b2: bank.b2;
   b3: bank.b3;
   tags: bank.tags;
   readout: bank.readout;
@@ -632,13 +653,17 @@ cover "merge takes B7 after a same-edge read and write"
 cover "allocating update captures a victim word"
   b3.valid & b3.capture & b3.new_capture;
 
+cover "allocating update captures the victim's lowest written word"
+  b3.valid & b3.capture & b3.new_capture & b3.read_word != b3.word
+  & exists e: entry_t do b3.mark[e] & entries[e].valid & entries[e].need[b3.read_word] end;
+
 cover "later update captures a victim word"
   b3.valid & b3.capture & !b3.new_capture
-  & exists e: entry_t do b3.mark[e] & entries[e].valid & entries[e].need[b3.word] end;
+  & exists e: entry_t do b3.mark[e] & entries[e].valid & entries[e].need[b3.read_word] end;
 
 cover "capture dropped after a read-out landed"
   b3.valid & b3.capture
-  & exists e: entry_t do b3.mark[e] & entries[e].valid & !entries[e].need[b3.word] end;
+  & exists e: entry_t do b3.mark[e] & entries[e].valid & !entries[e].need[b3.read_word] end;
 
 cover "read-out dropped after a capture landed"
   exists w: way_t do
@@ -648,9 +673,18 @@ cover "read-out dropped after a capture landed"
 cover "read-out and capture land on one word together"
   b3.valid & b3.capture
   & exists w: way_t do
-      readout[w].valid & readout[w].word = b3.word & b3.mark[readout[w].entry]
-      & entries[readout[w].entry].need[b3.word]
+      readout[w].valid & readout[w].word = b3.read_word & b3.mark[readout[w].entry]
+      & entries[readout[w].entry].need[b3.read_word]
     end;
+
+-- The read-out in flight started at the edge that moved this update out of
+-- B1. With two-word lines the case cannot occur, because the way's other word
+-- is then written by its line and any entry that needs it is captured before
+-- a read-out can start, so the cover holds trivially there.
+cover "read-out started beside an update that does not read"
+  WORDS < 3
+  | (b2.valid & !b2.written & !b2.capture
+     & exists w: way_t do readout[w].valid & b2.way = w end);
 
 cover "two eviction entries from one way"
   exists e: entry_t do
