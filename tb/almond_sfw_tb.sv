@@ -26,7 +26,9 @@ module almond_sfw_tb;
   // Isolated miss case
   localparam int ISOLATED_WARM_LINES = 5;
   localparam int ISOLATED_MISSES = 50;
-  localparam int ISOLATED_TAGS = ISOLATED_WARM_LINES + 3 * ISOLATED_MISSES;
+  localparam int ISOLATED_REWRITES = 10;
+  localparam int ISOLATED_TAGS = ISOLATED_WARM_LINES + 3 * ISOLATED_MISSES + ISOLATED_REWRITES;
+  localparam int ISOLATED_REFILL_SETS = 5;
 
   // Run settings
   real period_ns = 1.0;
@@ -461,12 +463,93 @@ module almond_sfw_tb;
     send_targets(index, desc, rows, words);
   endtask
 
-  // Print a phase's stalls and wave interval, and flag it if the input was held back
-  task automatic report_phase(input string name, input int unsigned first_wave, input int unsigned stalls_before,
-                              input int unsigned stall_limit, input real interval_limit, inout bit slow);
+  // Write every word of tags 0 to 4 in sets 0 to 14, so that each hit in those sets reads its way
+  // Each wave takes half a line in every bank. A set's new lines fill its free ways in tag order, so at five
+  // ways tag t of sets 0 to 14 is in way t.
+  task automatic warm_all_ways(input descriptor_t desc);
+    int unsigned rows[$];
+    int unsigned words[$];
+    for (int tag = 0; tag < ISOLATED_WARM_LINES; tag++)
+      for (int line_set = 0; line_set < SETS - 1; line_set++)
+        for (int half = 0; half < 2; half++) begin
+          rows.delete();
+          words.delete();
+          for (int word = 4 * half; word < 4 * half + 4; word++)
+            for (int bank = 0; bank < BANKS; bank++) begin
+              rows.push_back(isolated_row(bank, line_set, tag));
+              words.push_back(word);
+            end
+          send_targets(7'd0, desc, rows, words);
+        end
+  endtask
+
+  // Send a new line of set 15 in miss_bank that writes words 7 down to 0, with two hits in each bank
+  // Once set 15 holds such lines, the victim wrote every word of the new line. The victim's read-out starts
+  // four edges after allocation, behind the writes of the next words, which must therefore capture.
+  task automatic send_rewrite_wave(input descriptor_t desc, input int unsigned miss_bank,
+                                   inout int unsigned next_tag[BANKS]);
+    int unsigned rows[$];
+    int unsigned words[$];
+    for (int word = WORDS_PER_LINE - 1; word >= 0; word--) begin
+      rows.push_back(isolated_row(miss_bank, SETS - 1, next_tag[miss_bank]));
+      words.push_back(word);
+    end
+    for (int slot = 0; slot < 2; slot++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        rows.push_back(isolated_row(bank, stimulus.below(SETS - 1), stimulus.below(ISOLATED_WARM_LINES)));
+        words.push_back(stimulus.below(WORDS_PER_LINE));
+      end
+    next_tag[miss_bank]++;
+    send_targets(7'd0, desc, rows, words);
+  endtask
+
+  // Touch every line of line_set but way_tag in each bank, so that way_tag is the oldest
+  task automatic send_age_wave(input descriptor_t desc, input int unsigned way_tag, input int unsigned line_set);
+    int unsigned rows[$];
+    int unsigned words[$];
+    for (int tag = 0; tag < ISOLATED_WARM_LINES; tag++)
+      if (tag != way_tag)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          rows.push_back(isolated_row(bank, line_set, tag));
+          words.push_back(stimulus.below(WORDS_PER_LINE));
+        end
+    send_targets(7'd0, desc, rows, words);
+  endtask
+
+  // Replace tag way_tag of line_set in one bank twice, while hits on that way in sets 0 to 7 hold the first
+  // victim's read-outs back
+  // The first new line writes word 7 only. After four hits on the set's other lines it is the oldest again,
+  // and the second new line writes word 6, which the first victim wrote and still waits for. That miss
+  // must capture word 6 for the older entry, not the first new line's word 7. Tags 5 and 6 of sets 10 to 14
+  // are used nowhere else.
+  task automatic send_refill_wave(input descriptor_t desc, input int unsigned bank, input int unsigned way_tag,
+                                  input int unsigned line_set);
+    int unsigned rows[$];
+    int unsigned words[$];
+    rows.push_back(isolated_row(bank, line_set, ISOLATED_WARM_LINES));
+    words.push_back(WORDS_PER_LINE - 1);
+    for (int other_set = 0; other_set < 4; other_set++) begin
+      rows.push_back(isolated_row(bank, other_set, way_tag));
+      words.push_back(stimulus.below(WORDS_PER_LINE));
+    end
+    for (int tag = 0; tag < ISOLATED_WARM_LINES; tag++)
+      if (tag != way_tag) begin
+        rows.push_back(isolated_row(bank, line_set, tag));
+        words.push_back(stimulus.below(WORDS_PER_LINE));
+      end
+    rows.push_back(isolated_row(bank, line_set, ISOLATED_WARM_LINES + 1));
+    words.push_back(WORDS_PER_LINE - 2);
+    for (int other_set = 4; other_set < 8; other_set++) begin
+      rows.push_back(isolated_row(bank, other_set, way_tag));
+      words.push_back(stimulus.below(WORDS_PER_LINE));
+    end
+    send_targets(7'd0, desc, rows, words);
+  endtask
+
+  // Print a phase's stalls and wave interval
+  task automatic phase_figures(input string name, input int unsigned first_wave, input int unsigned stalls_before,
+                               output int unsigned stalls, output real interval);
     int unsigned last_wave;
-    int unsigned stalls;
-    real interval;
     last_wave = board.waves - 1;
     stalls = stall_cycles - stalls_before;
     interval = real'(board.wave_cycles[last_wave] - board.wave_cycles[first_wave]) /
@@ -475,6 +558,14 @@ module almond_sfw_tb;
              board.wave_cycles[first_wave], board.wave_cycles[last_wave]);
     $display("FIGURE isolated_miss_stall_cycles_%s %0d", name, stalls);
     $display("FIGURE isolated_miss_wave_interval_cycles_%s %.2f", name, interval);
+  endtask
+
+  // Print a phase's figures, and flag it if the input was held back
+  task automatic report_phase(input string name, input int unsigned first_wave, input int unsigned stalls_before,
+                              input int unsigned stall_limit, input real interval_limit, inout bit slow);
+    int unsigned stalls;
+    real interval;
+    phase_figures(name, first_wave, stalls_before, stalls, interval);
     if (stalls > stall_limit || interval > interval_limit) begin
       $display("isolated_miss: %s misses held the input back for %0d cycles, %.2f cycles a wave", name, stalls,
                interval);
@@ -490,8 +581,10 @@ module almond_sfw_tb;
     int unsigned words[$];
     int unsigned first_wave;
     int unsigned stalls_before;
+    int unsigned stalls;
+    real interval;
     bit slow;
-    cycle_limit = 9500;
+    cycle_limit = 12000;
     desc = make_map(ISOLATED_BASE, 64, 64 * ISOLATED_TAGS, 64, 12, OP_MIN);
     declare_region(desc.base, map_words(desc), OP_MIN);
     set_l2(L2_READY);
@@ -545,6 +638,33 @@ module almond_sfw_tb;
       send_steady_wave(7'd0, desc, wave % 16 == 15 ? 0 : -1, 1, next_tag);
     report_phase("two_words", first_wave, stalls_before, ISOLATED_MISSES,
                  4.0 + real'(ISOLATED_MISSES) / real'(16 * ISOLATED_MISSES), slow);
+    idle(64);
+
+    // Fill every way of sets 0 to 14
+    $display("isolated_miss: all ways, %0d waves", 2 * ISOLATED_WARM_LINES * (SETS - 1));
+    warm_all_ways(desc);
+    idle(64);
+
+    // Rewrite the victim's words right after each miss in set 15
+    // Their figures carry no bound, because each miss puts eight updates into one bank.
+    $display("isolated_miss: rewrite, %0d waves", BANKS * ISOLATED_REWRITES);
+    first_wave = board.waves;
+    stalls_before = stall_cycles;
+    for (int wave = 0; wave < BANKS * ISOLATED_REWRITES; wave++)
+      send_rewrite_wave(desc, wave % BANKS, next_tag);
+    phase_figures("rewrite", first_wave, stalls_before, stalls, interval);
+    idle(64);
+
+    // Refill one way twice in each of sets 10 to 14, a different way in each set
+    $display("isolated_miss: refill, %0d waves", (1 + BANKS) * ISOLATED_REFILL_SETS);
+    first_wave = board.waves;
+    stalls_before = stall_cycles;
+    for (int round = 0; round < ISOLATED_REFILL_SETS; round++) begin
+      send_age_wave(desc, round, SETS - 1 - ISOLATED_REFILL_SETS + round);
+      for (int bank = 0; bank < BANKS; bank++)
+        send_refill_wave(desc, bank, round, SETS - 1 - ISOLATED_REFILL_SETS + round);
+    end
+    phase_figures("refill", first_wave, stalls_before, stalls, interval);
 
     if (slow)
       fail("isolated misses on written lines lowered req_ready");
