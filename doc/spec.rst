@@ -1009,7 +1009,11 @@ cell keeps its place and no base layer changes. Only the four nets whose
 pins changed are routed again. The top
 already carries ``evc_word_en`` through the assembly registers and the queue
 to ``l2_word_en``, so its logic does not change. Its final report and GDS are
-written again with the changed bank's views and GDS.
+written again with the changed bank's views and GDS. The frozen design holds
+the pin constant in its constraints, and the ECO's runs do not, so the ECO's
+sign-off, flat timing and final report time the path from the bank's output
+register through the top's wiring to the word-enable and spill-enable
+registers of ``u_wbq``.
 
 The frozen design's RTL and scripts stay as they are. The RTL and testbench
 change is a patch, which make applies to a copy. The changed testbench

@@ -52,9 +52,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/top_dont_use.tcl
 # left free to spend skew on the data paths: a bound on skew or a tree built
 # without timing came out deeper, with more skew and slower edges. Clock
 # gates of port registers that arrive more than TOP_PORT_SKEW_LIMIT (ps)
-# after the mean are then hung one level higher. The limit stands 15 ps under
-# the sign-off's 50 ps, because the routed tree came out up to 7 ps later
-# than this stage's estimate (51.8 ps on top-signoff-9 with 45 here).
+# after the mean are then hung one level higher, each beside the buffer that
+# it drives. The limit stands 15 ps under the sign-off's 50 ps, because the
+# routed tree came out up to 7 ps later than this stage's estimate (51.8 ps
+# on top-signoff-9 with 45 here).
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -67,13 +68,13 @@ export TOP_PORT_SKEW_LIMIT = 35
 # tools' folder (PNR_SETTINGS_TCL): no buffering against crosstalk, which no
 # limit asks for. That repair holds slew TOP_GRT_SLEW_MARGIN (%) under the
 # limit, since routed wires came out slower than their global routes. After
-# it, the clock buffers on the path of the port register furthest from the
-# mean are sized while it is more than TOP_PORT_SKEW_TARGET (ps) late, in at
-# most TOP_PORT_SKEW_ROUNDS steps, each kept only if it brings the furthest
-# register, early or late, nearer to the mean.
+# it, the clock buffers and gates on the paths of the latest and earliest
+# port registers are sized while either lies more than TOP_PORT_SKEW_TARGET
+# (ps) from the mean, in at most TOP_PORT_SKEW_ROUNDS steps, each kept only
+# if it brings that register nearer to the mean.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_clock.tcl
-export TOP_GRT_SLEW_MARGIN = 15
+export TOP_GRT_SLEW_MARGIN = 20
 export TOP_PORT_SKEW_TARGET = 28
 export TOP_PORT_SKEW_ROUNDS = 12
 export MIN_ROUTING_LAYER = M2

@@ -174,6 +174,28 @@ dict for {name gate} $gates {
 }
 puts "top_cts_repair: [dict size $late] registers late, [dict size $gates] clock gates moved, $removed buffers removed, $ungated late port registers without a gate"
 
+# Place each gate beside the buffer that it drives
+# The tree builder leaves a gate near its old leaf, and its registers can
+# lie 100 um away: on top-route-21 the L2 skid registers' gate drove a
+# 107 um wire to its only buffer. Beside that buffer, the long wire is the
+# gate's input, which a tree buffer drives.
+set placed 0
+dict for {name gate} $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set loads {}
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} { lappend loads $load }
+  }
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+  set box [$buffer getBBox]
+  $gate setLocation [expr {[$box xMin] - [[$gate getMaster] getWidth]}] [$box yMin]
+  incr placed
+}
+puts "top_cts_repair: $placed clock gates placed beside the buffer that they drive"
+
 # Re-read the constraints against the changed tree
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
