@@ -26,7 +26,7 @@ global_route -start_incremental
 # BUFx4f), and its registers stayed up to 53 ps late at SS once routed, gates
 # moved or not (top-signoff-11). The tree builder also leaves the clock gates
 # at ICGx1: on top-route-21 the gate of the L2 skid registers drove its long
-# output wire at 191 ps of slew at SS. Gates hung higher after the tree can
+# output wire at 199 ps of slew at SS. Gates hung higher after the tree can
 # leave their registers early instead: on top-route-22 the skid registers
 # behind one of them came out 52.9 ps before the mean at SS. Each round takes
 # the latest or earliest port register at either corner, whichever lies
