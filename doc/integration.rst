@@ -46,7 +46,7 @@ frozen one, and make stops if it does not.
 Placing the bank
 ================
 
-The bank is 160.38 x 81.27 um. You place it at R0 or MX, on the 0.432 um grid
+The bank is 160.92 x 81.54 um. You place it at R0 or MX, on the 0.432 um grid
 that the sites and the M5 tracks share, so that its pins stay on the top's
 tracks. All 239 signal pins lie on M5 along the south edge (at R0), in the
 west half. Its abstract blocks M1 to M5 over the whole outline, so a top

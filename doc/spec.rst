@@ -595,7 +595,7 @@ Floorplan
 Bank
 ----
 
-The bank is a 2:1 rectangle of 160.38 x 81.27 um. Signals are routed on M2 to
+The bank is a 2:1 rectangle of 160.92 x 81.54 um. Signals are routed on M2 to
 M5, and the bank's abstract blocks M1 to M5 over the whole outline, so the top
 crosses a bank on M6 and M7 only. All 239 signal pins lie on M5 along the
 south long edge (at R0), in its west half. The five data macros stand flush
@@ -606,7 +606,7 @@ face the read-merge-write logic in the 20 um channel between them.
 .. figure:: images/sfw_bank.png
    :width: 100%
 
-   The routed bank of bank-route-7, drawn from the final DEF. North is up,
+   The routed bank signed off in bank-signoff-16, drawn from the final DEF. North is up,
    and the pins are along the west half of the south edge.
 
 The floorplan script sizes the outline from the synthesized netlist so that
@@ -619,24 +619,20 @@ cells placed, 5,312 um2 routed).
 ==========================================  ==========
 Item                                        Area (um2)
 ==========================================  ==========
-Logic cells and flops                       4,588.5
-Placement growth, 3.5%                      160.6
-Tree and hold repair, 11% of that           522.4
-Tap cells                                   71.2
+Logic cells and flops                       4,601.3
+Placement growth, 3.5%                      161.0
+Tree and hold repair, 11% of that           523.9
+Tap cells                                   71.6
 Data macros, 5 x 280.9                      1,404.5
-Total                                       6,747.2
-Core at 54%                                 12,494.8
+Total                                       6,762.3
+Core at 54%                                 12,522.8
 ==========================================  ==========
 
 The core takes the 2:1 shape with its height rounded up to whole rows
-(0.27 um) and its width to whole sites, which gives 158.22 x 79.11 um
-(12,516.8 um2, 53.9% used when routed, 49.7% planned at placement). A margin
-of 1.08 um on each side makes the die 160.38 x 81.27 um. Utilization was
-50.1% at placement (bank-place-4), 53.6% after the clock tree (bank-cts-4)
-and 54.3% when routed (bank-route-5, and the sign-off of bank-signoff-6),
-54.1% with the spare cells (bank-signoff-9).
-The outline before this, sized for placement alone (154.44 x 78.30 um), gave
-54.1% at placement and 58.5% when routed (bank-signoff-3).
+(0.27 um) and its width to whole sites, which gives 158.76 x 79.38 um
+(12,602.4 um2, 53.7% planned when routed, 49.5% at placement). A margin of
+1.08 um on each side makes the die 160.92 x 81.54 um. The routed bank, spare
+cells included, uses 53.6% (bank-signoff-16).
 
 The macro script centres the row of macros across the core and places them
 as follows (lower left corners).
@@ -695,51 +691,51 @@ Banks 2 and 3 stand east of it in the south leg at MX, so their pins face the
 channel under the notch. The east strip ends the south leg.
 
 The floorplan script (``scripts/top_floorplan.py``) derives every coordinate
-from the bank outline ``W`` x ``H`` (160.38 x 81.27 um) and the synthesized
+from the bank outline ``W`` x ``H`` (160.92 x 81.54 um) and the synthesized
 top. The die keeps 1.08 um (4 rows) around the core. Every bank's centre line
 must lie on one phase of the 5.4 um pitch of the M8 supply pairs (see Power),
 so the channel between banks 0 and 1 is the widest number of whole rows up to
-12 um for which ``H`` plus the channel is a multiple of 5.4 um: 10.53 um. The
+12 um for which ``H`` plus the channel is a multiple of 5.4 um: 10.26 um. The
 channel under the notch takes the same width. The west leg is ``W`` + 2 x
-1.296 = 162.972 um wide. Banks start at x positions on a 0.432 um grid, common to the
+1.296 = 163.512 um wide. Banks start at x positions on a 0.432 um grid, common to the
 sites and the M5 tracks, so the bank's pins stay on the top's tracks in both
 orientations.
 
-The top logic region spans the west leg inside the margins, 160.812 um, and is
+The top logic region spans the west leg inside the margins, 161.352 um, and is
 as tall as its cells need at 55% of its free area, rounded up to a multiple of
 5.4 um so that bank 0 stands on the supply pair phase of the south banks. The
-cells of top-synth-3, each flop counted at its scan twin's footprint, take
-9,285.2 um2 without the east strip's 325.5 um2. The four memories take
+synthesized cells, each flop counted at its scan twin's footprint, take
+9,253.7 um2 without the east strip's 325.5 um2. The four memories take
 4,845.5 um2 with their 2 um halos. The region is then 140.4 um tall, with
-17,733 um2 free and 53.1% of it used, taps included. Placement brought it to
-55.5% (top-place-10) and routing to 59.5% (top-route-5), under the ceiling of
-65%.
+17,808 um2 free and 52.7% of it used, taps included. Routing brought it to
+60.3% (top-route-23), under the ceiling of 65%.
 
 In the south leg, bank 2 stands 2.16 um east of the west leg, rounded up to
 the bank grid, and bank 3 stands a channel further, 12 um rounded down to the
 grid (11.664 um). The east strip is as wide as the L2 pins need. Its 298 pins
 take 149 on each of M5 and M7 at four M5 tracks (0.192 um) a pin, plus 1 um
-at each end, 30.6 um in all. The south leg is 1.08 + ``H`` + 10.53 = 92.88 um
+at each end, 30.6 um in all. The south leg is 1.08 + ``H`` + 10.26 = 92.88 um
 tall, which must not exceed the top logic region.
 
 ==========================================  ===================  ==================
 Region                                      x (um)               y (um)
 ==========================================  ===================  ==================
-Top logic                                   1.08 to 165.456      1.08 to 141.48
-``u_bank0`` (R0)                            1.296 to 161.676     141.48 to 222.75
-Channel, bank 1 pins                        0 to 162.972         222.75 to 233.28
-``u_bank1`` (R0)                            1.296 to 161.676     233.28 to 314.55
-Gap west of bank 2                          162.972 to 165.456   0 to 82.35
-``u_bank2`` (MX)                            165.456 to 325.836   1.08 to 82.35
-Channel between banks 2 and 3               325.836 to 337.5     0 to 82.35
-``u_bank3`` (MX)                            337.5 to 497.88      1.08 to 82.35
-Channel under the notch, bank 2 and 3 pins  162.972 to 529.578   82.35 to 92.88
-East strip fence                            497.88 to 528.498    11.88 to 91.8
-Notch                                       162.972 to 529.578   92.88 to 315.63
+Top logic                                   1.08 to 165.888      1.08 to 141.48
+``u_bank0`` (R0)                            1.296 to 162.216     141.48 to 223.02
+Channel, bank 1 pins                        0 to 163.512         223.02 to 233.28
+``u_bank1`` (R0)                            1.296 to 162.216     233.28 to 314.82
+Gap west of bank 2                          163.512 to 165.888   0 to 82.62
+``u_bank2`` (MX)                            165.888 to 326.808   1.08 to 82.62
+Channel between banks 2 and 3               326.808 to 338.472   0 to 82.62
+``u_bank3`` (MX)                            338.472 to 499.392   1.08 to 82.62
+Channel under the notch, bank 2 and 3 pins  163.512 to 531.09    82.62 to 92.88
+East strip fence                            499.392 to 530.01    11.88 to 91.8
+Notch                                       163.512 to 531.09    92.88 to 315.9
 ==========================================  ===================  ==================
 
-The die's bounding box is 529.578 x 315.63 um, and the L covers 85,489 um2.
-Every channel is 11.664 um wide or less (top-route-5).
+The die's bounding box is 531.09 x 315.9 um, and the L covers 85,794 um2.
+Every channel is 11.664 um wide or less (``make target-checks`` in the call
+of top-signoff-17).
 
 The top logic holds the ingress, the descriptor macros, decode, the
 coalescer, the crossbar and the write-back queue. The two memory pairs do not

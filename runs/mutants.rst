@@ -22,6 +22,37 @@ word (a capture stored into the neighbouring word), six back-to-back victims
 on one way, waves with all 16 or 32 words in one bank, resets at each of 16
 cycles after a flush beat, and a descriptor write cut off by reset.
 
+The eviction read-out mend (top-signoff-17) changed the RTL and so the draw
+at both levels. Of the new draw, a read-out issued beside an update of its
+way (bank), a later update that no longer captures for a waiting entry and
+the lowest-word capture taken while an older entry waits for its row (top)
+first survived. The later phases of ``test=isolated_miss`` were written for
+them and catch all three. In bank-signoff-16 the bank then kept 29 of 30 and
+18 of 20, with 100% of lines and branches; in top-signoff-17 the top kept 29
+of 30 (three more proved equivalent by the command) and 15 of 20, with 99.6%
+of lines and 99.4% of branches. The command named these survivors:
+
+======  ===================================================================
+Level   Survivor (the command's wording, shortened)
+======  ===================================================================
+bank    17: ``|written_q[s][w]`` stuck at 1 in ``sweep_dirty``
+bank    96: bit 4 of ``entry_need_q[e]`` stuck at 1 in ``capture_hit``
+bank    100: ``line_write[12]`` inverted in the valid bits' clear
+top     32: ``u_bank1.u_tags.row_reset[8]`` stuck at 0 in the ages' reset
+top     94: ``u_bank0.u_tags.line_write[20]`` stuck at 1 in the valid bits'
+        clear
+top     99: the fill condition of ``u_coalesce.fill_data_q`` stuck at 1
+top     102: ``u_bank0`` way 2 read enable stuck at 1
+top     108: ``u_bank2.u_tags.sweep_select_q[2]`` inverted in the ages' reset
+top     109: ``u_xbar.send[0]`` stuck at 1 as the op register's load
+======  ===================================================================
+
+Each is of a kind that a row below argues, and those arguments were written
+for the earlier draw. Two of these differ from the mutant that their row
+names, and were not argued again: survivor 100 inverts a line's clear where
+the row's mutant held it, and survivor 99 loads every coalescer entry's
+word where the row's mutant loaded entry 11 only.
+
 Survivors that remain
 ---------------------
 
