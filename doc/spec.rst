@@ -508,11 +508,13 @@ The top's port budgets count from the mean clock arrival at its registers, so
 every register on a port path must be clocked within 5% of the period
 (50 ps) of that mean. Two steps of the top's flow keep them there. After the
 tree, the clock gate of each port register more than 35 ps late is hung one
-level higher, with every other port gate on the same leaf buffer. After
-global routing, while the port register furthest from the mean is more than
-28 ps late, the clock buffers on its clock path are tried one size larger,
-one at a time, and the trial that brings the furthest register, early or
-late, nearest the mean is kept. That step is judged on the global routes,
+level higher, with every other port gate on the same leaf buffer, and is
+placed beside the buffer that it drives. After global routing, while the
+latest or the earliest port register lies more than 28 ps from the mean,
+the clock buffers and gates on its clock path are tried one size larger
+(late) or smaller (early), one at a time, and the trial that brings that
+register nearest the mean is kept if the other side stays within its
+distance. That step is judged on the global routes,
 whose estimate of these distances stayed within 15 ps of the sign-off
 extraction, where the tree stage's estimate was up to 39 ps off
 (``runs/top-route-17.rst``).
@@ -524,8 +526,8 @@ Setting                       Value
 ``shift``                     10 ns (100 MHz scan shift), ``scan_en`` high, ``rst_n`` high
 Uncertainty                   30 ps setup, 10 ps hold, at all corners and in both modes
 On-chip variation             5% on cells and nets
-Bank clock latency            289.2 ps mean at SS, port skew 23.5 ps (bank-signoff-9)
-Top clock latency             576.3 ps mean at SS, register skew 55.7 ps (top-signoff-13)
+Bank clock latency            283.6 ps mean at SS, port skew 24.1 ps (bank-signoff-16)
+Top clock latency             562.9 ps mean at SS, register skew 92.4 ps (top-signoff-17)
 ============================  ================================================================
 
 The top reads the timing views that the bank flow writes from the routed bank,
@@ -660,26 +662,26 @@ port, ``ctl_*``, ``clk`` and ``rst_n``, the eviction port and ``scan_out``, so
 updates enter at the west end and evictions leave at the east end.
 
 The sign-off of the routed bank on its present outline, grid and spare cells
-(bank-signoff-9, ``SIGNOFF PASS``, from a clean checkout by ``make signoff``)
-gave the figures below. Paths through the data macros are estimates, because
+(bank-signoff-16, ``SIGNOFF PASS``, by ``make signoff``) gave the figures
+below. Paths through the data macros are estimates, because
 the macros have a typical view only.
 
 ==========================================  ==================================
 Figure                                      Value
 ==========================================  ==================================
-Setup WNS, ``func``, SS                     +38.6 ps
-Hold WNS, ``func``, FF                      +12.1 ps
-Setup and hold WNS, ``func``, TT            +184.7 ps, +23.1 ps
-Cells, cell area without the macros         29,901, 5,304 um2
-Wire length                                 334,639 um
-IR drop, VDD and VSS (bank's share 1%)      0.67%, 0.70%
+Setup WNS, ``func``, SS                     +46.1 ps
+Hold WNS, ``func``, FF                      +12.2 ps
+Setup and hold WNS, ``func``, TT            +180.7 ps, +24.2 ps
+Cells, cell area without the macros         29,641, 5,289 um2
+Wire length                                 318,191 um
+IR drop, VDD and VSS (bank's share 1%)      0.70%, 0.77%
 Router markers, DRC markers                 0, 0 (DRC on 36 of 153 windows)
 ==========================================  ==================================
 
-The worst setup path runs from the tag sweep's set select register to the
-tag register of an eviction entry. The worst hold path at FF runs from
-``evc_ready`` to the eviction output's valid register, and at SS it is a scan
-shift between two data registers of the merge stages.
+The worst setup path runs from the B0 set select register to the eviction
+entries' credit count. The worst hold path at FF is a scan shift between two
+data registers of the eviction entries, and at SS a scan shift between two
+op bits of the tag unit.
 
 Top
 ---
@@ -786,31 +788,30 @@ Top logic utilization                       58.0%
 The worst placed path is the decode multiply, from ``u_decode.t2_pitch_q`` to
 the T3 partial products.
 
-The whole sign-off run of the routed top of the present flow, top-route-20
-(top-signoff-13, commit ``e772a75``), passed and gave the figures below. The
-flow sizes the clock trunk on the global routes (``runs/top-route-17.rst``)
-and keeps 30 ps of hold in hand on the data inputs
-(``runs/top-route-20.rst``). Paths through the memories are estimates,
-because the memories have a typical view only.
+The whole sign-off run of the routed top of the present flow, top-route-23
+(top-signoff-17, commit ``5e3ba52``), gave the figures below and failed on
+three checks: setup, port register skew and one DRC rule
+(``runs/top-signoff-17.rst``). The flow keeps 30 ps of hold in hand on the
+data inputs (``runs/top-route-20.rst``). Paths through the memories are
+estimates, because the memories have a typical view only.
 
 ==========================================  ==================================
-Figure (top-signoff-13)                     Value
+Figure (top-signoff-17)                     Value
 ==========================================  ==================================
-Setup WNS, ``func``, SS                     +39.7 ps
-Hold WNS, ``func``, SS and FF               +28.4 ps, +11.2 ps
-``rst_n`` to ``req_ready``, SS and FF       setup +57.3 ps, hold +21.0 ps
-Port register skew, SS (limit 50 ps)        25.0 ps
-Clock latency and register skew, SS         576.3 ps, 55.7 ps
-Worst slew, SS (limit 320 ps)               259.7 ps
-Cells (own, placed)                         84,634
-Top logic utilization (routed)              60.8%
-IR drop, VDD and VSS (top's share 2%)       1.20%, 1.25%
+Setup WNS, ``func``, SS                     -3.5 ps (three paths from
+                                            ``l2_ready``)
+Hold WNS, ``func``, SS and FF               +29.3 ps, +12.0 ps
+Port register skew, SS (limit 50 ps)        61.8 ps
+Clock latency and register skew, SS         562.9 ps, 92.4 ps
+Worst slew, SS (limit 320 ps)               299.3 ps
+Cells (own, placed)                         85,562
+Top logic utilization (routed)              60.3%
+IR drop, VDD and VSS (top's share 2%)       1.19%, 1.28%
+DRC markers                                 38, of ``M5.AUX.3``
 ==========================================  ==================================
 
-On top-route-12 (top-signoff-9) the port register skew at SS was 51.8 ps, and
-on top-route-14 (top-signoff-11) 52.8 ps, on L2 output registers of the east
-strip whose branch ran through weak trunk buffers; top-route-14 also had one
-pin of the L2 route 0.6 ps over the slew limit (``runs/top-signoff-11.rst``).
+The port register skew and the setup misses are both on the L2 skid
+registers of the east strip, whose clock arrivals span 83 ps at SS.
 
 Power
 =====
@@ -897,15 +898,14 @@ from those pins to the cell.
    ``fakeram7_64x256``     5          2      10
    ======================  =========  =====  ==========
 
-On the sustained workload at TT the bank takes an estimated 48.4 mW
-(bank-signoff-9). Of that, 42.6 mW is the five data macros, 27.6 mW from their
+On the sustained workload at TT the bank takes an estimated 48.3 mW
+(bank-signoff-16). Of that, 42.6 mW is the five data macros, 27.6 mW from their
 Liberty view and 15 mW from the table above, and 5.7 mW is the cells. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. The bank's static IR drop rests on that power and is an estimate too,
-0.67% on VDD (4.66 mV) and 0.70% on VSS (4.90 mV) against its 1%
-(bank-signoff-9, and the same in bank-signoff-12). The top with its four
-banks takes an estimated 239.7 mW and drops 1.20% on VDD and 1.25% on VSS
-against its 2% (top-signoff-13).
+0.70% on VDD (4.89 mV) and 0.77% on VSS (5.36 mV) against its 1%
+(bank-signoff-16). The top with its four banks takes an estimated 239.9 mW
+and drops 1.19% on VDD and 1.28% on VSS against its 2% (top-signoff-17).
 
 Size
 ====
