@@ -118,3 +118,8 @@ bank-signoff-15,sfw_bank,sign-off (clean make signoff at 62f94f2),38.6,0,12.1,,0
 top-signoff-16,almond_sfw,sign-off (clean make signoff at 62f94f2),39.7,0,11.2,,0,12060,84634
 bank-eco-signoff-8,sfw_bank,sign-off of the ECO (clean make signoff at 62f94f2),38.6,0,12.1,,0,6709,29901
 top-eco-signoff-9,almond_sfw,sign-off of the ECO (clean make signoff at 62f94f2),39.7,0,11.2,,0,12060,84634
+top-route-21,almond_sfw,route (first layout on the mended bank),-31.3,-137.0,-27.5,,0,15897,85583
+top-route-22,almond_sfw,route (moved clock gates placed by their buffers),-37.7,,-27.1,,,,
+top-route-23,almond_sfw,route (port clock paths sized both ways),-35.0,-520.1,-26.2,,0,15913,85566
+bank-signoff-16,sfw_bank,sign-off (make signoff at 5e3ba52),46.1,0,12.2,,0,6694,29641
+top-signoff-17,almond_sfw,sign-off (make signoff at 5e3ba52),-3.5,-6.1,12.0,,38,12078,85562
