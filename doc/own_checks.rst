@@ -74,41 +74,40 @@ the sign-off command on both levels of the ECO.
 Results
 =======
 
-The first five targets ran at the end of one call of ``make signoff`` from a clean
-checkout (``runs/top-signoff-14.rst``), on the databases that it built: the
-bank of bank-signoff-13 and the top of top-route-20, each with propagated
-clocks. The same call then ran them on the ECO's databases, with
-``bench-eco``. The figures below are the frozen design's; the ECO's are the
-same but for flat hold at func FF (+9.2 ps), setup in the shift mode at SS
-(4,131.7 ps) and the worst bank crossing's hold (+23.2 ps). A separate call in the main checkout on the same frozen
-databases gave the same figures.
+The six targets ran at the end of one call of ``make signoff`` at commit
+``5e3ba52`` (``runs/top-signoff-17.rst``), on the databases that it built:
+the bank of bank-signoff-16 and the top of top-route-23, each with
+propagated clocks. The ECO's part of the call ran them on the ECO's
+databases in a second checkout at the same commit, with ``bench-eco``, and
+every one passed there too. The figures below are the frozen design's; the
+ECO's are the same but for the flat timing at func SS (setup +3.0 ps, hold
++24.7 ps).
 
 =====================================  =================================================  ======
 Run                                    Figures                                            Result
 =====================================  =================================================  ======
-``scan-sim-bank``                      14 chains: 13 of 537 flops, one of 524, none       PASS
+``scan-sim-bank``                      14 chains: 13 of 537 flops, one of 533, none       PASS
                                        inverting
 ``scan-sim-top``                       80 chains: the top's 24 and the bank's 14 in       PASS
                                        each bank, 0 faults
-``flat-timing``                        func slow: setup 19.5 ps, hold 27.1 ps. func       PASS
-                                       fast: 83.3 ps, 8.3 ps. shift slow: 4,131.8 ps,
-                                       34.6 ps. shift fast: 4,551.5 ps, 13.8 ps. TNS 0.
-                                       Worst bank crossing: setup 113.3 ps (inputs of
-                                       ``u_bank3``, func slow), hold 23.1 ps (outputs
-                                       of ``u_bank2``, fast)
-``target-checks``                      SLVT 0.9% bank, 14.8% top. Bank utilization        PASS
-                                       54.1% (54% +- 2). Top logic region 60.8% (65%
-                                       at most). Channels 10.53 to 11.66 um. Every
-                                       other target passes
+``flat-timing``                        func slow: setup 4.1 ps, hold 25.8 ps. func        PASS
+                                       fast: 78.9 ps, 12.1 ps. shift slow: 3,957.6 ps,
+                                       38.5 ps. shift fast: 4,474.6 ps, 14.2 ps. TNS 0.
+                                       The paths across the bank pins pass in each
+                                       mode and corner
+``target-checks``                      SLVT 0.8% bank, 11.5% top. Top logic region        PASS
+                                       60.3% (65% at most). Channels 10.26 to 11.66 um.
+                                       Every other target passes
 ``xcheck``                             222 cycles, no control output unknown after        PASS
                                        reset
+``equiv-routed``                       both levels proved equal to their RTL              PASS
 =====================================  =================================================  ======
 
-``equiv-routed`` was added after that call. It ran in the main checkout on
-the same databases of both versions (``runs/equiv-routed-1.rst``), and took
-25 s for both levels. A second clean call of ``make signoff``, at commit
-``a27dfa0``, ran all six targets on both versions and every one passed
-(``runs/top-signoff-15.rst``).
+Each target's planted fault failed in the same call as intended: the scan
+tables with a wrong chain, the tight-clock constraints of the flat timing,
+and the bad outlines and SLVT netlist of the target checks. The equivalence
+proof was seen to fail on its bad inputs in an earlier run, on the layout
+before the mend (``runs/equiv-routed-1.rst``):
 
 =====================================  =================================================  ======
 Run                                    Figures                                            Result

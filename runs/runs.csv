@@ -123,3 +123,5 @@ top-route-22,almond_sfw,route (moved clock gates placed by their buffers),-37.7,
 top-route-23,almond_sfw,route (port clock paths sized both ways),-35.0,-520.1,-26.2,,0,15913,85566
 bank-signoff-16,sfw_bank,sign-off (make signoff at 5e3ba52),46.1,0,12.2,,0,6694,29641
 top-signoff-17,almond_sfw,sign-off (make signoff at 5e3ba52),-3.5,-6.1,12.0,,38,12078,85562
+bank-eco-signoff-9,sfw_bank,sign-off of the ECO (make signoff-eco at 5e3ba52),46.1,0,12.2,,0,6694,29641
+top-eco-signoff-10,almond_sfw,sign-off of the ECO (make signoff-eco at 5e3ba52),-3.5,-6.1,12.0,,38,12078,85562
