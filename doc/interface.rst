@@ -174,14 +174,22 @@ is taken, ``req_ready`` stays low up to and including the cycle in which
 ``req_flush_done`` is high. That cycle comes after L2 has taken all writes
 that hold an update covered by the flush, so the image rule above holds in
 it. Each flush gives one pulse, even when there is nothing to write. While
-``l2_ready`` stays high, the pulse comes within 800 cycles of the flush beat,
-even with every line of every bank written in all eight words. Those 320
-lines leave as 640 half-line writes, and each bank's eviction port moves its
-80 lines at eight words a line, so the ports need 640 cycles. About 30 more
-pass on the flush's way to the banks, from the sweep's first set to the first
-L2 write, and from the last write to the pulse. The queue's two single-port
-macros, shared by the four banks, lose about one cycle in eight, and the
-bound allows for that.
+``l2_ready`` stays high, the pulse comes within 1,600 cycles of the flush
+beat, even with every line written in all eight words, the eviction entries
+and the write-back queue full, and every update on its way to the banks
+evicting a written line. At the flush beat a bank holds 80 lines, and at most
+6 more in its eviction entries or due to the updates that hold its credits.
+At most 88 more updates are on their way: seven beats of eight lanes in T0 to
+T5 and the 32 words of the two coalescer tables. All of them can go to one
+bank and each can evict a written line, so one bank can have 80 + 6 + 88 =
+174 lines to move, and its eviction port needs 1,392 cycles at eight words a
+line. The queue's two single-port macros, shared by the four banks, lose
+about one cycle in eight (174 cycles), and about 30 more pass on the flush's
+way to the banks and from the last write to the pulse: 1,596 cycles. L2 takes
+at most 2 x (320 + 24 + 64 + 88) + 4 = 996 half-lines, the last 4 already on
+their way from the queue, which needs 1,121 cycles with the same loss and
+ends sooner. With nothing queued or on its way, the 320 held lines leave as
+640 half-lines in about 750 cycles.
 Beats taken after the pulse are processed as usual. After the pulse, no L2
 write carries an update taken before the flush beat, so software can clear a
 map in L2 and start it again once it sees the pulse.
