@@ -27,13 +27,14 @@ module almond_sfw_tb;
   localparam int ISOLATED_WARM_LINES = 5;
   localparam int ISOLATED_MISSES = 50;
   localparam int ISOLATED_REWRITES = 10;
-  localparam int ISOLATED_TAGS = ISOLATED_WARM_LINES + 3 * ISOLATED_MISSES + ISOLATED_REWRITES;
+  localparam int ISOLATED_TAGS = ISOLATED_WARM_LINES + 7 * ISOLATED_MISSES + ISOLATED_REWRITES;
   localparam int ISOLATED_REFILL_SETS = 5;
 
   // Run settings
   real period_ns = 1.0;
   string test_name = "workload";
   int unsigned seed = 1;
+  int unsigned ways = 5;
   longint unsigned cycle_limit = 20000;
 
   // Ports
@@ -427,10 +428,22 @@ module almond_sfw_tb;
     send_wave(index, 4'd0, lanes);
   endtask
 
+  // Find the warm tag of sets 0 to 14 that sits in a way, once every warm tag has been written there in
+  // order. Line t of a set takes way t modulo the way count, and the later of two lines stays.
+  function automatic int unsigned warm_tag_of_way(input int unsigned way);
+    for (int tag = ISOLATED_WARM_LINES - 1; tag >= 0; tag--)
+      if (tag % ways == way)
+        return tag;
+    return 0;
+  endfunction
+
   // Send four hits to each bank in sets 0 to 14, with one hit of miss_bank replaced by a new line of set 15,
   // or two hits by two words of that line
+  // The hits go to tag 0, or with victim_way set to the way of the bank's newest line of set 15, which is
+  // the way of its last victim. Set 15's line t is in way t modulo the way count.
   task automatic send_steady_wave(input logic [DESC_INDEX_BITS-1:0] index, input descriptor_t desc,
-                                  input int miss_bank, input bit two_words, inout int unsigned next_tag[BANKS]);
+                                  input int miss_bank, input bit two_words, input bit victim_way,
+                                  inout int unsigned next_tag[BANKS]);
     int unsigned rows[$];
     int unsigned words[$];
     int unsigned start[BANKS];
@@ -438,7 +451,9 @@ module almond_sfw_tb;
     int unsigned miss_slot;
     int unsigned second_slot;
     int unsigned line_set;
+    int unsigned hit_tag[BANKS];
     foreach (start[bank]) begin
+      hit_tag[bank] = victim_way ? warm_tag_of_way((next_tag[bank] - 1) % ways) : 0;
       start[bank] = stimulus.below(SETS - 1);
       step[bank] = stimulus.between(1, 3);
     end
@@ -454,7 +469,7 @@ module almond_sfw_tb;
           words.push_back((isolated_word(next_tag[bank]) + 4) % WORDS_PER_LINE);
         end else begin
           line_set = (start[bank] + slot * step[bank]) % (SETS - 1);
-          rows.push_back(isolated_row(bank, line_set, 0));
+          rows.push_back(isolated_row(bank, line_set, hit_tag[bank]));
           words.push_back(stimulus.below(WORDS_PER_LINE));
         end
       end
@@ -584,7 +599,7 @@ module almond_sfw_tb;
     int unsigned stalls;
     real interval;
     bit slow;
-    cycle_limit = 12000;
+    cycle_limit = 18000;
     desc = make_map(ISOLATED_BASE, 64, 64 * ISOLATED_TAGS, 64, 12, OP_MIN);
     declare_region(desc.base, map_words(desc), OP_MIN);
     set_l2(L2_READY);
@@ -612,7 +627,7 @@ module almond_sfw_tb;
     first_wave = board.waves;
     stalls_before = stall_cycles;
     for (int wave = 0; wave < 16 * ISOLATED_MISSES; wave++) begin
-      send_steady_wave(7'd0, desc, wave % 16 == 15 ? 0 : -1, 0, next_tag);
+      send_steady_wave(7'd0, desc, wave % 16 == 15 ? 0 : -1, 0, 0, next_tag);
       if (wave % 200 == 199)
         $display("isolated_miss: one bank, wave %0d at cycle %0d", wave + 1, cycle);
     end
@@ -624,25 +639,41 @@ module almond_sfw_tb;
     first_wave = board.waves;
     stalls_before = stall_cycles;
     for (int wave = 0; wave < 4 * ISOLATED_MISSES; wave++)
-      send_steady_wave(7'd0, desc, wave % BANKS, 0, next_tag);
+      send_steady_wave(7'd0, desc, wave % BANKS, 0, 0, next_tag);
     report_phase("all_banks", first_wave, stalls_before, 0, 4.0, slow);
     idle(64);
 
     // Miss in bank 0 once in 16 waves with two written words a line
-    // A victim's second word needs a read-out while every cycle's update reads way 0. Its wait must end, at a
-    // cost of at most one input cycle a miss.
+    // A victim's second word needs a read, while every cycle's update in bank 0 reads a way
     $display("isolated_miss: two words, %0d waves", 16 * ISOLATED_MISSES);
     first_wave = board.waves;
     stalls_before = stall_cycles;
     for (int wave = 0; wave < 16 * ISOLATED_MISSES; wave++)
-      send_steady_wave(7'd0, desc, wave % 16 == 15 ? 0 : -1, 1, next_tag);
-    report_phase("two_words", first_wave, stalls_before, ISOLATED_MISSES,
-                 4.0 + real'(ISOLATED_MISSES) / real'(16 * ISOLATED_MISSES), slow);
+      send_steady_wave(7'd0, desc, wave % 16 == 15 ? 0 : -1, 1, 0, next_tag);
+    report_phase("two_words", first_wave, stalls_before, 0, 4.0, slow);
     idle(64);
 
     // Fill every way of sets 0 to 14
     $display("isolated_miss: all ways, %0d waves", 2 * ISOLATED_WARM_LINES * (SETS - 1));
     warm_all_ways(desc);
+    idle(64);
+
+    // Miss with two written words a line while every hit reads the way of the bank's last victim, in bank 0
+    // once in 16 waves, and then in each bank once in 16 cycles, one bank a wave
+    $display("isolated_miss: victim way, one bank, %0d waves", 16 * ISOLATED_MISSES);
+    first_wave = board.waves;
+    stalls_before = stall_cycles;
+    for (int wave = 0; wave < 16 * ISOLATED_MISSES; wave++)
+      send_steady_wave(7'd0, desc, wave % 16 == 15 ? 0 : -1, 1, 1, next_tag);
+    report_phase("victim_way_one_bank", first_wave, stalls_before, 0, 4.0, slow);
+    idle(64);
+
+    $display("isolated_miss: victim way, all banks, %0d waves", 8 * ISOLATED_MISSES);
+    first_wave = board.waves;
+    stalls_before = stall_cycles;
+    for (int wave = 0; wave < 8 * ISOLATED_MISSES; wave++)
+      send_steady_wave(7'd0, desc, wave % BANKS, 1, 1, next_tag);
+    report_phase("victim_way_all_banks", first_wave, stalls_before, 0, 4.0, slow);
     idle(64);
 
     // Rewrite the victim's words right after each miss in set 15
@@ -1041,6 +1072,8 @@ module almond_sfw_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("ways=%d", ways))
+      ways = 5;
     l2_memory = new();
     board = new(l2_memory);
     stimulus = new(seed);

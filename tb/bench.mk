@@ -9,6 +9,8 @@ BENCH_DATA := $(wildcard tests/cases/*.hex)
 BENCH_RUNS ?= test=workload test=same_word test=evict_pressure test=flush test=descriptor test=decode_limits \
               test=overflow test=reset test=isolated_miss test=random,seed=1 test=random,seed=2 test=random,seed=3
 BENCH_PERIOD_NS ?= 1
+# Way count that the isolated-miss case aims its hits at; the design's default is 5
+BENCH_WAYS_ARG ?= 5
 BENCH_OBJ := $(BENCH_BUILD)/obj
 BENCH_BINARY := $(BENCH_OBJ)/V$(BENCH_TOP)
 MODEL := model/sfw_model.py
@@ -40,7 +42,7 @@ bench: $(BENCH_BINARY) $(BENCH_DATA)
 	  log=$(BENCH_BUILD)/logs/$$run.log; \
 	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD_NS) +ways=$(BENCH_WAYS_ARG) > $$log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  verdict=$$(grep -v '^- ' $$log | grep -v '^FIGURE ' | grep -v '^ *$$' | tail -1); \
@@ -75,7 +77,7 @@ bench-ways:
 	  grep -q "parameter int WAYS = $$ways\$$" $$dir/rtl/sfw_bank.sv \
 	    || { echo "bench-ways: FAIL, the copy's WAYS is not $$ways"; exit 1; }; \
 	  echo "bench-ways: WAYS = $$ways"; \
-	  $(MAKE) --no-print-directory bench BENCH_BUILD=$$dir/tb BENCH_RTL="$(subst rtl/,$$dir/rtl/,$(BENCH_RTL))" \
+	  $(MAKE) --no-print-directory bench BENCH_BUILD=$$dir/tb BENCH_WAYS_ARG=$$ways BENCH_RTL="$(subst rtl/,$$dir/rtl/,$(BENCH_RTL))" \
 	    || failed=1; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "bench-ways: FAIL"; else echo "bench-ways: PASS"; fi; \
