@@ -27,7 +27,7 @@
    output logic                           evc_op,
  
    input  logic                           ready,
-@@ -323,12 +324,13 @@
+@@ -360,12 +361,13 @@
      end
    end
  

@@ -87,28 +87,7 @@ module sfw_bank_evict
   logic                     evc_op_q;
   logic                     evc_written_q;
 
-  // Mark the update that overwrites a waiting victim word
-  // An allocating update needs no read of its own, so where its row holds nothing that is waiting, it reads
-  // the victim's lowest written word instead, and a one-word victim then needs no read-out.
-  logic [ENTRIES-1:0] row_waiting;
-  logic               new_capture;
-  logic               old_capture;
-  logic               first_capture;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      row_waiting[e] = entry_valid_q[e] & (entry_set_q[e] == b0_set) & entry_need_q[e][b0_word]
-                     & |(entry_way_q[e] & way_select);
-    end
-    first_capture = victim_take & !victim_word_written & !(|row_waiting);
-    new_capture = victim_take & victim_word_written | first_capture;
-    old_capture = !word_written & |row_waiting;
-    mark_capture = b0_valid & (new_capture | old_capture);
-    mark_entry = new_capture ? tail_q : row_waiting;
-    mark_word = first_capture ? victim_first_word : b0_word;
-  end
-
-  // Pick a word to read for each entry
+  // Pick each entry's lowest word that is neither read nor being captured
   logic [ENTRIES-1:0]        drain_ready;
   logic [WORDS_PER_LINE-1:0] drain_candidates [ENTRIES];
   logic [2:0]                drain_word [ENTRIES];
@@ -123,6 +102,55 @@ module sfw_bank_evict
           drain_word[e] = 3'(k);
         end
       end
+    end
+  end
+
+  // Mark the update that captures a waiting victim word
+  // An update that overwrites a waiting word captures it. An update that reads nothing of its own, one that
+  // allocates or writes an unwritten word, reads a waiting word of the victim that its line replaced, which
+  // sits in the same set and way: an allocating update takes its victim's lowest written word, and a later
+  // update of the new line the entry's lowest word that is neither read nor being captured. Every update of
+  // the new line thus removes one word from the read-out, and a victim needs the way's read port only for
+  // the words that the new line's updates leave.
+  logic [ENTRIES-1:0] row_waiting;
+  logic [ENTRIES-1:0] line_waiting;
+  logic [ENTRIES-1:0] line_pick;
+  logic [2:0]         line_word;
+  logic               new_capture;
+  logic               old_capture;
+  logic               first_capture;
+  logic               line_capture;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      row_waiting[e] = entry_valid_q[e] & (entry_set_q[e] == b0_set) & entry_need_q[e][b0_word]
+                     & |(entry_way_q[e] & way_select);
+      line_waiting[e] = entry_valid_q[e] & (entry_set_q[e] == b0_set) & |drain_candidates[e]
+                      & |(entry_way_q[e] & way_select);
+    end
+    line_pick = line_waiting & ~(line_waiting - ENTRIES'(1));
+    line_word = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      line_word = line_word | ({3{line_pick[e]}} & drain_word[e]);
+    end
+    first_capture = victim_take & !victim_word_written & !(|row_waiting);
+    new_capture = victim_take & victim_word_written | first_capture;
+    old_capture = !word_written & |row_waiting;
+    line_capture = !victim_take & !word_written & !(|row_waiting) & |line_waiting;
+    mark_capture = b0_valid & (new_capture | old_capture | line_capture);
+    if (new_capture) begin
+      mark_entry = tail_q;
+    end else if (line_capture) begin
+      mark_entry = line_pick;
+    end else begin
+      mark_entry = row_waiting;
+    end
+    if (first_capture) begin
+      mark_word = victim_first_word;
+    end else if (line_capture) begin
+      mark_word = line_word;
+    end else begin
+      mark_word = b0_word;
     end
   end
 
@@ -232,17 +260,26 @@ module sfw_bank_evict
     end
   end
 
-  // Track words still to be read or captured
+  // Track words still to be read or captured, and words whose read or capture is under way
+  logic [WORDS_PER_LINE-1:0] mark_bit;
+
+  always_comb begin
+    mark_bit = {WORDS_PER_LINE{mark_capture}} & (WORDS_PER_LINE'(1) << mark_word);
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (tail_free[e]) begin
         entry_need_q[e] <= alloc_written;
-        entry_unread_q[e] <= alloc_written;
+        entry_unread_q[e] <= alloc_written & ~({WORDS_PER_LINE{mark_entry[e]}} & mark_bit);
         entry_settle_q[e] <= SETTLE_CYCLES;
       end else begin
         entry_need_q[e] <= entry_need_q[e] & ~(capture_hit[e] | land_hit[e]);
         if (drain_issue[e]) begin
           entry_unread_q[e][drain_word[e]] <= 1'b0;
+        end
+        if (mark_entry[e] & mark_capture) begin
+          entry_unread_q[e][mark_word] <= 1'b0;
         end
         if (entry_settle_q[e] != 2'd0) begin
           entry_settle_q[e] <= entry_settle_q[e] - 2'd1;
