@@ -46,16 +46,50 @@ odb::dbBox_create $bar $v4 -$half_width -$cut_half $half_width $cut_half
 odb::dbBox_create $bar $m5 -$half_width -$landing_half $half_width $landing_half
 
 # Swap the vias in the supply wires
+# Each bar sits on the centre line of its M5 strap. A via at the end of a
+# macro pin is cut back to the pin, so its centre lies up to 3 nm off the
+# strap's, and a bar there stuck out of the strap as an M5 notch, which
+# breaks M5.AUX.3 (M5 may not bend).
 set swapped 0
+set centred 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
+    set straps {}
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m5} {
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
     set old {}
     foreach sbox [$swire getWires] {
       if {![$sbox isVia]} continue
       set via [$sbox getBlockVia]
       if {$via eq "NULL" || ![dict exists $wide [$via getName]]} continue
       lassign [$sbox getViaXY] x y
-      lappend old [list $sbox $x $y [$sbox getWireShapeType]]
+      set strap ""
+      foreach box $straps {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set strap $box
+          break
+        }
+      }
+      if {$strap eq ""} {
+        utl::error FLW 976 "A via onto a macro pin at ($x, $y) lies on no M5 strap of [[$swire getNet] getName]."
+      }
+      lassign $strap x0 y0 x1 y1
+      if {$x1 - $x0 != 2 * $half_width && $y1 - $y0 != 2 * $half_width} {
+        utl::error FLW 977 "The M5 strap at ($x0, $y0) is not as wide as the bar via."
+      }
+      if {$x1 - $x0 == 2 * $half_width} {
+        set centre_x [expr {($x0 + $x1) / 2}]
+        set centre_y $y
+      } else {
+        set centre_x $x
+        set centre_y [expr {($y0 + $y1) / 2}]
+      }
+      if {$centre_x != $x || $centre_y != $y} { incr centred }
+      lappend old [list $sbox $centre_x $centre_y [$sbox getWireShapeType]]
     }
     foreach entry $old {
       lassign $entry sbox x y shape
@@ -65,4 +99,4 @@ foreach name {VDD VSS} {
     }
   }
 }
-puts "bank_macro_vias: $swapped vias onto the macro pins replaced"
+puts "bank_macro_vias: $swapped vias onto the macro pins replaced, $centred of them moved onto their strap's centre line"
