@@ -316,14 +316,20 @@ The victim's words reach the entry in two ways.
   capture. At B4 it stores the row's old value (the newest colliding write,
   else the macro data) into the entry. The first capture wins. At most one
   entry waits for any row. The allocating update captures for the entry
-  that it takes. If the victim did not write the update's own word, and no
-  older entry waits for that row, it reads and captures the victim's lowest
-  written word instead, since the new line needs no old data. A victim with
-  one written word then needs no read-out.
+  that it takes. An update of the new line that reads nothing of its own
+  reads a waiting word of the victim instead, since the new line needs no
+  old data and sits in the victim's set and way: the allocating update,
+  where the victim did not write its word and no older entry waits for that
+  row, takes the victim's lowest written word, and a later update that
+  writes an unwritten word and overwrites nothing that waits takes the
+  entry's lowest word that is neither read nor being captured. Each update
+  of the new line thus takes one word off the read-out, and a victim needs
+  the read port only for the words that they leave.
 * Background read-out. The entry reads its remaining written words through
   its way's read port on cycles when no update reads that way, lowest entry
   and lowest word first. An update reads the macro only to merge into a
-  written word or to capture. The first read is sampled at the fourth edge after
+  written word or to capture, and a word marked for capture is never read
+  out. The first read is sampled at the fourth edge after
   allocation at the earliest. The victim line's last write in flight commits
   by the third, because the victim is never the way that the previous update
   touched, so there is one cycle of margin. A read result does not overwrite a
@@ -375,13 +381,11 @@ credits and 6 eviction entries, so one victim being read out still leaves 5
 free entries and the bank runs at full rate. Each further victim in progress
 takes one update in five away until it leaves.
 
-The read port bounds a read-out's wait in the same way. While updates read
-its way on every cycle, a read-out waits at most until the next victim is
-taken. The
-two entries then leave one cycle in five without an update, and the
-read-out takes the first of them. Victims with more than one written word,
-in a way that every update reads, can therefore cost the input about one
-cycle a miss (``test=isolated_miss``, third phase).
+Each way's read port serves one read a cycle, for the updates that merge into
+written words of that way and for the victim words that the new line's
+updates leave. Traffic whose updates read the victim's way in every cycle,
+while the new line gets fewer updates than its victim wrote words, asks more
+of that port than it serves, and is held back in the same way as below.
 
 An eviction port moves one line in 8 cycles, and four banks together fill the
 L2 port's one half-line a cycle. A workload that misses on written lines
