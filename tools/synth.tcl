@@ -4,12 +4,14 @@
 set argv [lassign $argv top sdc out]
 set macro_libs {}
 set params {}
+set ungated {}
 set sources {}
 while {[llength $argv]} {
   set argv [lassign $argv word]
   switch -- $word {
     -macro_lib { set argv [lassign $argv value]; lappend macro_libs $value }
     -param     { set argv [lassign $argv value]; lappend params $value }
+    -ungated   { set argv [lassign $argv value]; lappend ungated $value }
     default    { lappend sources $word }
   }
 }
@@ -52,7 +54,13 @@ set_design_rules -same_polarity
 # Gate clocks of enables that hold 16 bits or more
 # Gating sets down to 4 bits gave three times as many gates for a larger
 # netlist and a deeper clock tree.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+# Instances given by -ungated keep their registers off the gates.
+if {[llength $ungated]} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except $ungated
+  puts "synth: no clock gates for the registers of $ungated"
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+}
 
 # Read the sources and constraints
 set options [list -top $top -ignore_assertions]
