@@ -92,18 +92,29 @@ $(TOP_PROVISIONAL_VIEWS)/sfw_bank_fast.lib $(TOP_PROVISIONAL_VIEWS)/sfw_bank_typ
 # Synthesis, with the bank as a black box given by its timing view
 synth-top: $(TOP_SYNTH_NETLIST)
 
+# Registers that take no clock gate: the L2 output register and skid buffer
+# in the east strip. Their clock arrivals must lie within the port register
+# skew limit of the mean, and behind gates they sat on subtrees that the tree
+# builder does not balance against the rest: the skid registers spanned 83 ps
+# at SS on top-signoff-17. Ungated, they hang on the balanced register tree.
+# Ungating the request port's registers as well took the top past its size
+# check (60,180 cells).
+TOP_UNGATED = u_l2_out.out_q* u_l2_out.skid_q*
+
 # The bank flow's own views are never prerequisites here, so the top never
 # starts the bank's flow. A missing view stops the stamp instead.
 TOP_VIEW_PREREQUISITE = $(if $(filter $(TOP_PROVISIONAL_VIEWS),$(TOP_BANK_VIEWS)),$(TOP_BANK_LIB_SLOW))
 
 $(TOP_STAMPS)/synth: $(TOP_VIEW_PREREQUISITE) FORCE
-	@$(STAMP) $@ $(TOP_RTL) $(TOP_FLOW_SDC) $(TOP_BANK_LIB_SLOW) $(PROJECT_DIR)/tools/synth.tcl
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_FLOW_SDC) $(TOP_BANK_LIB_SLOW) $(PROJECT_DIR)/tools/synth.tcl \
+	  $(PROJECT_DIR)/flow/top.mk
 
 $(TOP_SYNTH_NETLIST): $(TOP_STAMPS)/synth
 	@echo "synth-top: synthesizing almond_sfw"
 	rm -rf $(TOP_SYNTH_DIR) && mkdir -p $(TOP_SYNTH_DIR)
 	timeout $(STAGE_TIMEOUT) $(SYNTH) almond_sfw $(TOP_FLOW_SDC) $(TOP_SYNTH_DIR) \
-	  $(addprefix -macro_lib ,$(TOP_MACRO_LIBS) $(TOP_BANK_LIB_SLOW)) $(TOP_RTL) > $(TOP_SYNTH_DIR)/synth.log 2>&1 \
+	  $(addprefix -macro_lib ,$(TOP_MACRO_LIBS) $(TOP_BANK_LIB_SLOW)) $(addprefix -ungated ,$(TOP_UNGATED)) \
+	  $(TOP_RTL) > $(TOP_SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(TOP_SYNTH_DIR)/synth.log; exit 1)
 	$(PYTHON) $(PROJECT_DIR)/scripts/netlist_stats.py $@ --json $(TOP_SYNTH_DIR)/cells.json
 
