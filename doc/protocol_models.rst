@@ -359,8 +359,8 @@ B0 to B7 pipeline, merge priority, arrival rule and data checks are those of
 the pipeline model. The entries follow the RTL:
 
 * Each entry has a need bit a word (written and not yet captured or read), an
-  unread bit a word (no read-out issued yet) and a settle count, loaded with 3
-  when the entry is taken.
+  unread bit a word (no read-out issued and no capture marked yet) and a
+  settle count, loaded with 3 when the entry is taken.
 * The allocating update is marked to capture into the entry that it takes,
   when the victim wrote the update's word.
 * The allocating update is also marked for the entry that it takes when the
@@ -374,6 +374,17 @@ the pipeline model. The entries follow the RTL:
   (``more than one entry waits for one row``). The model stops there as well,
   unless ``MARK_EVERY_WAITING_ENTRY`` is set, which marks every such entry as
   the multi-hot vector would.
+* An update that takes no entry, whose own word is unwritten and for whose row
+  no entry waits, is marked for the lowest-indexed entry of its way and set
+  that has a word both needed and unread. It reads and captures that entry's
+  lowest such word (line capture). Such an update belongs to the line that
+  replaced the victim or to a later line of the way, so the row that it reads
+  still holds the victim's word. The settle count does not hold it back,
+  because its read goes through the collision check like any other.
+* Every mark clears the unread bit of the marked word at the edge that sets
+  the mark, so neither a read-out nor a later line capture takes the word
+  again. The entry that the allocating update takes is loaded with the
+  victim's written bits as its unread bits, less the marked word.
 * An update reads the macro in B1 only when it merges (its word is written)
   or captures. The row that it reads is the row that it captures, and that
   row is compared with the write register, B6 and B7 for forwarding. Its write
@@ -382,20 +393,39 @@ the pipeline model. The entries follow the RTL:
   read-out is issued by each way for the lowest-indexed entry with a settle
   count of 0 and its lowest needed unread word, on an edge where B1 holds no
   update that reads that way, and lands at the next edge only if the word is
-  still needed.
+  still needed. A read-out can still start on the edge that marks its word,
+  because both decisions use the bits from before that edge. The capture is
+  then dropped when it arrives.
 * The entries form a circular queue. The head sends word by word, each word
   once it is no longer needed, and is freed with its last word.
 * Replacement is a true LRU order over ``WAYS`` ways, as the age matrix gives,
   and the run starts with every way holding a fully written line.
 
-Two cover properties show the changed rule. One is an allocating
-update in B3 that is about to store the victim's lowest written word into the
-entry that it took. The other is a read-out started on the edge that moves an
-update of the same way out of B1 while that update does not read. With
-two-word lines the second case cannot occur, because the line's other word is
-then written and an entry that needs it is captured before a read-out can
-start, so that cover holds trivially at those sizes (``WORDS < 3``). The
-search at ``2-2-2-4-2-one-live`` without that guard reached no such state.
+Two cover properties show the captures of words other than the update's own.
+One is an allocating update in B3 that is about to store the victim's lowest
+written word into the entry that it took. The other is a later update in B3
+that is about to store a word other than its own into an entry that still
+needs it, which is a line capture. With two-word lines a line capture cannot
+occur. The victim word that the allocating update leaves is the one that the
+new line has not written, so the line's next update either overwrites it or
+merges, and the cover holds trivially at those sizes (``WORDS < 3``). Of the
+sizes below, only ``2-4-2-4-2-one-drain`` reaches a line capture, in 160
+states. The cover of a later update that captures the word that it
+overwrites is kept, and it no longer counts line captures.
+
+With the line capture and the unread clearing, three cases that the previous
+rule reached can no longer occur, and their cover properties are replaced by
+invariants:
+
+* A read-out lands only on a word that is still needed, so no read-out lands
+  after a capture of its word.
+* No read-out starts after its word was marked, so a read-out and a capture
+  never land on one word at one edge.
+* An update that reads nothing leaves its way no word to read. Any such word
+  would have been its line capture, because the model has one set and every
+  entry of the update's way is in the update's set. In the RTL an update to
+  another set of the way that reads nothing still leaves the port to the
+  read-out.
 
 Each state must also drain within ``10 + 2 * ENTRIES * WORDS`` edges with no
 update and ``evc_ready`` high. That implies the liveness property, and it is
@@ -411,9 +441,11 @@ of time. ``make
 model-rtl-rule-SIZE MODEL_RTL_SIZES=SIZE`` runs another size, named
 ways-words-entries-updates-values-mark-progress, where values is the number
 of update values. The target is not part of ``make model``, because it takes
-about 36 minutes on 4 threads. The times below were measured on 4 threads
-(``MODEL_RTL_THREADS=4``) after the lowest-word capture was added, except in
-the last row.
+about 34 minutes on 4 threads. The first five rows below are one call of
+``make model-rtl-rule MODEL_RTL_THREADS=4`` after the line capture was added,
+which took 34 min 9 s in all with compilation. The sixth row was run on 4
+threads with the same model, and the last two are older runs that were not
+repeated.
 
 .. list-table::
    :header-rows: 1
@@ -427,38 +459,38 @@ the last row.
    * - ``2-2-2-4-2-one-live``
      - 2, 2, 2
      - 4, 2
-     - 1,608,116
-     - 98 s
+     - 1,588,200
+     - 102 s
      - pass, liveness proved
    * - ``3-2-2-4-2-one-live``
      - 3, 2, 2
      - 4, 2
-     - 4,867,631
-     - 379 s
+     - 4,842,075
+     - 363 s
      - pass, liveness proved
    * - ``2-4-2-4-2-one-drain``
      - 2, 4, 2
      - 4, 2
-     - 35,045,276
-     - 1,134 s
+     - 32,573,056
+     - 1,036 s
      - pass
    * - ``2-2-3-4-2-all-live``
      - 2, 2, 3
      - 4, 2
-     - 2,627,229
-     - 188 s
+     - 2,566,819
+     - 182 s
      - pass, liveness proved
    * - ``3-2-3-5-1-one-drain``
      - 3, 2, 3
      - 5, 1
-     - 5,506,954
-     - 243 s
+     - 5,424,849
+     - 239 s
      - pass
    * - ``2-2-3-4-2-one-live``
      - 2, 2, 3
      - 4, 2
-     - 53,551
-     - 2 s
+     - 54,072
+     - 1 s
      - fails, ``more than one entry waits for one row``
    * - ``5-2-2-4-2-one-drain``
      - 5, 2, 2
@@ -467,19 +499,20 @@ the last row.
      - 1,146 s
      - fails, covers ``two eviction entries from one way`` and
        ``allocating update captures the victim's lowest written word`` not
-       reached, no error
+       reached, no error, before the line capture was added
    * - ``5-2-2-6-1-one-drain``
      - 5, 2, 2
      - 6, 1
      - 227,094,565
      - 9,004 s
      - pass, on 6 threads with a time-out of 10,800 s, before the lowest-word
-       capture was added
+       and line captures were added
 
-The first five sizes are the target's list, and they ran as one call of the
-target, which took 36 minutes in all with compilation. The last three are not
-in the list: the sixth is the case below, and the five-way sizes either miss
-the case or take two and a half hours. The last row was made by::
+The first five sizes are the target's list. The last three are not in the
+list: the sixth is the case below, and the five-way sizes either miss the case
+or take two and a half hours. Neither five-way size was run with the line
+capture, so the RTL's present rule is not checked at five ways. The last row
+was made by::
 
     make model-rtl-rule-5-2-2-6-1-one-drain MODEL_RTL_SIZES=5-2-2-6-1-one-drain \
       MODEL_RTL_THREADS=6 MODEL_RTL_TIMEOUT=10800
@@ -550,8 +583,9 @@ marked by one update`` is true in every state by construction when only one
 entry is marked, so its count (equal to the states) says nothing.
 
 Each of these faults was planted once in a scratch copy, which is not kept.
-The first seven rows were run before the lowest-word capture was added, and
-the last three on 4 threads after it.
+The first seven rows were run before the lowest-word capture was added, the
+next three on 4 threads after it, and the last six on 4 threads after the
+line capture was added.
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +624,24 @@ the last three on 4 threads after it.
      - 2 ways, 2 entries, 4 updates
      - cover ``allocating update captures the victim's lowest written word``
        missed, no data error (1,593,804 states)
+   * - Line capture takes the lowest entry with a word to read in any way
+     - ``2-2-2-4-2-one-drain`` and ``2-4-2-3-2-one-drain``
+     - ``evicted word differs from the reference`` (8 s and 25 s)
+   * - Line capture also by an update whose own word is written
+     - ``2-2-2-4-2-one-drain`` and ``2-4-2-3-2-one-drain``
+     - ``merged word differs from the reference`` (under 1 s)
+   * - Mark leaves the unread bit set
+     - ``2-2-2-4-2-one-drain`` and ``2-4-2-3-2-one-drain``
+     - ``a read-out lands on a word that is still needed`` fails (under 1 s)
+   * - Mark leaves the unread bit set, read-out invariants off
+     - ``2-2-2-4-2-one-drain``
+     - passes (1,608,288 states)
+   * - Mark leaves the unread bit set, read-out invariants off
+     - ``2-4-2-4-2-one-drain``
+     - passes (35,371,092 states, 1,148 s)
+   * - Line capture picks the lowest needed word, read or marked
+     - ``2-4-2-4-2-one-drain``
+     - passes (33,379,532 states, 1,111 s)
 
 The settle count matters only at 2 ways. At three ways the allocating
 update's own read holds the way's port on the first edge after allocation
@@ -603,6 +655,16 @@ update's own word is dropped by the need bit, and the read-out then fetches
 the word, so only the cover shows it. The testbench catches the missing mark
 at five ways (``test=evict_pressure`` fails on a copy of the RTL with the
 mark removed).
+
+A line capture for an entry of another way stores a word of the wrong way, and
+one made by an update that merges feeds the merge the wrong row, so the data
+checks catch both. The unread clearing is not needed for the data. Without
+it a read-out or a second capture fetches a word that is already on its way,
+and first-capture-wins keeps the right value, so only the read-out invariants
+show the fault. A line capture that picks a word already read or marked is
+dropped in the same way and costs a capture without a data error. The model
+checks what lands in the entries and not how many reads a victim takes, so
+it cannot show a rule that captures less than the RTL's.
 
 Cases for the testbench
 -----------------------
@@ -686,7 +748,12 @@ The models were run only at the sizes above. The claimed-bit model was not
 run at 3 to 6 ways, and the model of the RTL's rule ran at 3 ways only with
 two-word lines and at most three entries, one value and five updates. No
 model ran at 16 sets, eight-word lines or the design's six entries, and the
-run at 5 ways had two entries, two-word lines, one value and six updates.
+run at 5 ways had two entries, two-word lines, one value and six updates and
+was made before the lowest-word and line captures were added. A line capture
+is reached only with four-word lines at 2 ways, 2 entries and 4 updates, so
+a line capture at 3 ways or with three entries was not checked. Because the model has one set, it does
+not show updates to other sets of a victim's way, which merge and hold the
+way's read port without capturing for the victim.
 The message model has one bank, and the
 pipeline model has no flush. Reset, the tag sweep, descriptor writes and the
 OR merge were not modelled. Forward progress of a read-out under updates that

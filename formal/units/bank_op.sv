@@ -197,6 +197,7 @@ module bank_op_pair
         assert (a.u_merge.b1_written_q == b.u_merge.b1_written_q);
         assert (a.u_merge.b1_capture_q == b.u_merge.b1_capture_q);
         assert (a.u_merge.b1_capture_entry_q == b.u_merge.b1_capture_entry_q);
+        assert (a.u_merge.b1_read_word_q == b.u_merge.b1_read_word_q);
       end
       if (a.u_merge.b2_valid_q) begin
         assert (a.u_merge.b2_way_q == b.u_merge.b2_way_q);
@@ -207,6 +208,7 @@ module bank_op_pair
         assert (a.u_merge.b2_written_q == b.u_merge.b2_written_q);
         assert (a.u_merge.b2_capture_q == b.u_merge.b2_capture_q);
         assert (a.u_merge.b2_capture_entry_q == b.u_merge.b2_capture_entry_q);
+        assert (a.u_merge.b2_read_word_q == b.u_merge.b2_read_word_q);
       end
       if (a.u_merge.b3_valid_q) begin
         assert (a.u_merge.b3_way_q == b.u_merge.b3_way_q);
@@ -217,6 +219,7 @@ module bank_op_pair
         assert (a.u_merge.b3_written_q == b.u_merge.b3_written_q);
         assert (a.u_merge.b3_capture_q == b.u_merge.b3_capture_q);
         assert (a.u_merge.b3_capture_entry_q == b.u_merge.b3_capture_entry_q);
+        assert (a.u_merge.b3_read_word_q == b.u_merge.b3_read_word_q);
         assert (a.u_merge.b3_read_q == b.u_merge.b3_read_q);
         assert (a.u_merge.b3_source_q == b.u_merge.b3_source_q);
         assert (!a.u_merge.b3_source_q[0] || a.u_merge.write_valid_q);

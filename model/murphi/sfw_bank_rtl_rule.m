@@ -167,6 +167,21 @@ begin
   return 0;
 end;
 
+function ToRead(var e: entry_state_t): boolean;
+begin
+  return exists x: word_t do e.need[x] & e.unread[x] end;
+end;
+
+function LowestToRead(var e: entry_state_t): word_t;
+begin
+  for x: word_t do
+    if e.need[x] & e.unread[x] then
+      return x;
+    end;
+  end;
+  return 0;
+end;
+
 procedure Touch(var s: bank_t; way: way_t);
 begin
   for w: way_t do
@@ -239,6 +254,9 @@ var
   read_word: word_t;
   new_capture: boolean;
   old_capture: boolean;
+  line_capture: boolean;
+  line_found: boolean;
+  line_entry: entry_t;
   waiting: array [entry_t] of boolean;
   waiting_count: count_t;
   full: boolean;
@@ -303,7 +321,25 @@ begin
       -- Capture the lowest written victim word when no entry waits for the update row
       first_capture := victim_take & !tags[victim].written[b0.word] & waiting_count = 0;
       new_capture := (victim_take & tags[victim].written[b0.word]) | first_capture;
-      read_word := first_capture ? LowestWritten(tags[victim]) : b0.word;
+
+      -- Find the lowest entry of the way with a word neither read nor marked
+      line_found := false;
+      for e: entry_t do
+        if !line_found & entries[e].valid & entries[e].way = way & ToRead(entries[e]) then
+          line_found := true;
+          line_entry := e;
+        end;
+      end;
+
+      -- Capture that entry's lowest such word when the update reads nothing of its own
+      line_capture := !victim_take & !word_written & waiting_count = 0 & line_found;
+      if first_capture then
+        read_word := LowestWritten(tags[victim]);
+      elsif line_capture then
+        read_word := LowestToRead(entries[line_entry]);
+      else
+        read_word := b0.word;
+      end;
       if old_capture & !new_capture & waiting_count > 1 & !MARK_EVERY_WAITING_ENTRY then
         error "more than one entry waits for one row";
       end;
@@ -433,15 +469,29 @@ begin
       next_b1.written := word_written;
       next_b1.read_word := read_word;
       next_b1.age := b0.age + 1;
-      next_b1.capture := new_capture | old_capture;
+      next_b1.capture := new_capture | old_capture | line_capture;
       if new_capture then
         next_b1.new_capture := true;
         for e: entry_t do
           next_b1.mark[e] := e = tail;
         end;
+      elsif line_capture then
+        next_b1.new_capture := false;
+        for e: entry_t do
+          next_b1.mark[e] := e = line_entry;
+        end;
       elsif old_capture then
         next_b1.new_capture := false;
         next_b1.mark := waiting;
+      end;
+
+      -- Clear the unread bit of the marked word, in the tail entry as it is loaded
+      if next_b1.capture then
+        for e: entry_t do
+          if next_b1.mark[e] then
+            entries[e].unread[read_word] := false;
+          end;
+        end;
       end;
       if victim_take then
         tail := NextEntry(tail);
@@ -633,6 +683,27 @@ invariant "valid entries run from the head to the tail"
          | (tail < head & (head <= e | e < tail)))
   end;
 
+-- The model has one set, so every entry of the update's way is in its set
+invariant "an update that reads nothing leaves its way no word to read"
+  (b1.valid & !b1.written & !b1.capture)
+  -> forall e: entry_t do
+       !(entries[e].valid & entries[e].way = b1.way & ToRead(entries[e]))
+     end;
+
+-- A read-out may start on the edge that marks its word, but on no later edge
+invariant "a read-out lands on a word that is still needed"
+  forall w: way_t do
+    readout[w].valid
+    -> (entries[readout[w].entry].valid & entries[readout[w].entry].need[readout[w].word])
+  end;
+
+invariant "no read-out starts after its word was marked for capture"
+  forall w: way_t do
+    readout[w].valid
+    -> !((b2.valid & b2.capture & b2.mark[readout[w].entry] & b2.read_word = readout[w].word)
+         | (b3.valid & b3.capture & b3.mark[readout[w].entry] & b3.read_word = readout[w].word))
+  end;
+
 invariant "pipeline and eviction entries drain with evc_ready high"
   DrainsWithin(bank);
 
@@ -657,34 +728,21 @@ cover "allocating update captures the victim's lowest written word"
   b3.valid & b3.capture & b3.new_capture & b3.read_word != b3.word
   & exists e: entry_t do b3.mark[e] & entries[e].valid & entries[e].need[b3.read_word] end;
 
-cover "later update captures a victim word"
-  b3.valid & b3.capture & !b3.new_capture
+cover "later update captures the victim word that it overwrites"
+  b3.valid & b3.capture & !b3.new_capture & b3.read_word = b3.word
   & exists e: entry_t do b3.mark[e] & entries[e].valid & entries[e].need[b3.read_word] end;
+
+-- With two-word lines the victim's other word is the one that the new line
+-- has not written, so a later update overwrites it or merges and the case
+-- cannot occur. The cover holds trivially there.
+cover "later update captures another word of its way's entry"
+  WORDS < 3
+  | (b3.valid & b3.capture & !b3.new_capture & b3.read_word != b3.word
+     & exists e: entry_t do b3.mark[e] & entries[e].valid & entries[e].need[b3.read_word] end);
 
 cover "capture dropped after a read-out landed"
   b3.valid & b3.capture
   & exists e: entry_t do b3.mark[e] & entries[e].valid & !entries[e].need[b3.read_word] end;
-
-cover "read-out dropped after a capture landed"
-  exists w: way_t do
-    readout[w].valid & !entries[readout[w].entry].need[readout[w].word]
-  end;
-
-cover "read-out and capture land on one word together"
-  b3.valid & b3.capture
-  & exists w: way_t do
-      readout[w].valid & readout[w].word = b3.read_word & b3.mark[readout[w].entry]
-      & entries[readout[w].entry].need[b3.read_word]
-    end;
-
--- The read-out in flight started at the edge that moved this update out of
--- B1. With two-word lines the case cannot occur, because the way's other word
--- is then written by its line and any entry that needs it is captured before
--- a read-out can start, so the cover holds trivially there.
-cover "read-out started beside an update that does not read"
-  WORDS < 3
-  | (b2.valid & !b2.written & !b2.capture
-     & exists w: way_t do readout[w].valid & b2.way = w end);
 
 cover "two eviction entries from one way"
   exists e: entry_t do
