@@ -530,8 +530,8 @@ Setting                       Value
 ``shift``                     10 ns (100 MHz scan shift), ``scan_en`` high, ``rst_n`` high
 Uncertainty                   30 ps setup, 10 ps hold, at all corners and in both modes
 On-chip variation             5% on cells and nets
-Bank clock latency            283.6 ps mean at SS, port skew 24.1 ps (bank-signoff-16)
-Top clock latency             562.9 ps mean at SS, register skew 92.4 ps (top-signoff-17)
+Bank clock latency            294.1 ps mean at SS, port skew 19.1 ps (bank-signoff-17)
+Top clock latency             594.7 ps mean at SS, register skew 63.8 ps (top-signoff-18)
 ============================  ================================================================
 
 The top reads the timing views that the bank flow writes from the routed bank,
@@ -612,7 +612,7 @@ face the read-merge-write logic in the 20 um channel between them.
 .. figure:: images/sfw_bank.png
    :width: 100%
 
-   The routed bank signed off in bank-signoff-16, drawn from the final DEF. North is up,
+   The routed bank signed off in bank-signoff-17, drawn from the final DEF. North is up,
    and the pins are along the west half of the south edge.
 
 The floorplan script sizes the outline from the synthesized netlist so that
@@ -638,7 +638,7 @@ The core takes the 2:1 shape with its height rounded up to whole rows
 (0.27 um) and its width to whole sites, which gives 158.76 x 79.38 um
 (12,602.4 um2, 53.7% planned when routed, 49.5% at placement). A margin of
 1.08 um on each side makes the die 160.92 x 81.54 um. The routed bank, spare
-cells included, uses 53.6% (bank-signoff-16).
+cells included, uses 53.9% (bank-signoff-17).
 
 The macro script centres the row of macros across the core and places them
 as follows (lower left corners).
@@ -666,26 +666,25 @@ port, ``ctl_*``, ``clk`` and ``rst_n``, the eviction port and ``scan_out``, so
 updates enter at the west end and evictions leave at the east end.
 
 The sign-off of the routed bank on its present outline, grid and spare cells
-(bank-signoff-16, ``SIGNOFF PASS``, by ``make signoff``) gave the figures
+(bank-signoff-17, ``SIGNOFF PASS``, by ``make signoff``) gave the figures
 below. Paths through the data macros are estimates, because
 the macros have a typical view only.
 
 ==========================================  ==================================
 Figure                                      Value
 ==========================================  ==================================
-Setup WNS, ``func``, SS                     +46.1 ps
-Hold WNS, ``func``, FF                      +12.2 ps
-Setup and hold WNS, ``func``, TT            +180.7 ps, +24.2 ps
-Cells, cell area without the macros         29,641, 5,289 um2
-Wire length                                 318,191 um
-IR drop, VDD and VSS (bank's share 1%)      0.70%, 0.77%
+Setup WNS, ``func``, SS                     +35.0 ps
+Hold WNS, ``func``, FF                      +10.7 ps
+Setup and hold WNS, ``func``, TT            +172.6 ps, +20.3 ps
+Cells, cell area without the macros         30,401, 5,327 um2
+Wire length                                 327,636 um
+IR drop, VDD and VSS (bank's share 1%)      0.69%, 0.75%
 Router markers, DRC markers                 0, 0 (DRC on 36 of 153 windows)
 ==========================================  ==================================
 
-The worst setup path runs from the B0 set select register to the eviction
-entries' credit count. The worst hold path at FF is a scan shift between two
-data registers of the eviction entries, and at SS a scan shift between two
-op bits of the tag unit.
+The worst setup path runs from ``evc_ready`` to the eviction entries' count.
+The worst hold path at every corner is a scan shift from ``scan_in[12]`` into
+a data register of the eviction entries.
 
 Top
 ---
@@ -714,7 +713,7 @@ synthesized cells, each flop counted at its scan twin's footprint, take
 9,253.7 um2 without the east strip's 325.5 um2. The four memories take
 4,845.5 um2 with their 2 um halos. The region is then 140.4 um tall, with
 17,808 um2 free and 52.7% of it used, taps included. Routing brought it to
-60.3% (top-route-23), under the ceiling of 65%.
+60.7% (top-route-24), under the ceiling of 65%.
 
 In the south leg, bank 2 stands 2.16 um east of the west leg, rounded up to
 the bank grid, and bank 3 stands a channel further, 12 um rounded down to the
@@ -741,7 +740,7 @@ Notch                                       163.512 to 531.09    92.88 to 315.9
 
 The die's bounding box is 531.09 x 315.9 um, and the L covers 85,794 um2.
 Every channel is 11.664 um wide or less (``make target-checks`` in the call
-of top-signoff-17).
+of top-signoff-18).
 
 The top logic holds the ingress, the descriptor macros, decode, the
 coalescer, the crossbar and the write-back queue. The two memory pairs do not
@@ -792,30 +791,32 @@ Top logic utilization                       58.0%
 The worst placed path is the decode multiply, from ``u_decode.t2_pitch_q`` to
 the T3 partial products.
 
-The whole sign-off run of the routed top of the present flow, top-route-23
-(top-signoff-17, commit ``5e3ba52``), gave the figures below and failed on
-three checks: setup, port register skew and one DRC rule
-(``runs/top-signoff-17.rst``). The flow keeps 30 ps of hold in hand on the
+The whole sign-off run of the routed top of the present flow, top-route-24
+(top-signoff-18, ``SIGNOFF PASS``), gave the figures below
+(``runs/top-signoff-18.rst``). The flow keeps 30 ps of hold in hand on the
 data inputs (``runs/top-route-20.rst``). Paths through the memories are
 estimates, because the memories have a typical view only.
 
 ==========================================  ==================================
-Figure (top-signoff-17)                     Value
+Figure (top-signoff-18)                     Value
 ==========================================  ==================================
-Setup WNS, ``func``, SS                     -3.5 ps (three paths from
-                                            ``l2_ready``)
-Hold WNS, ``func``, SS and FF               +29.3 ps, +12.0 ps
-Port register skew, SS (limit 50 ps)        61.8 ps
-Clock latency and register skew, SS         562.9 ps, 92.4 ps
-Worst slew, SS (limit 320 ps)               299.3 ps
-Cells (own, placed)                         85,562
-Top logic utilization (routed)              60.3%
-IR drop, VDD and VSS (top's share 2%)       1.19%, 1.28%
-DRC markers                                 38, of ``M5.AUX.3``
+Setup WNS, ``func``, SS                     +10.9 ps (``l2_ready`` to an L2
+                                            skid register)
+Hold WNS, ``func``, SS and FF               +33.8 ps, +12.1 ps
+Port register skew, SS (limit 50 ps)        33.4 ps
+Clock latency and register skew, SS         594.7 ps, 63.8 ps
+Worst slew, SS (limit 320 ps)               255.9 ps
+Cells (own, placed)                         87,099
+Top logic utilization (routed)              60.7%
+IR drop, VDD and VSS (top's share 2%)       1.20%, 1.29%
+DRC markers                                 0
 ==========================================  ==================================
 
-The port register skew and the setup misses are both on the L2 skid
-registers of the east strip, whose clock arrivals span 83 ps at SS.
+The L2 output register and skid buffer of the east strip take no clock gate.
+Behind gates they sat on subtrees that the tree builder does not balance
+against the register tree, and their clock arrivals spanned 83 ps at SS
+(top-signoff-17). On the balanced tree they cost 617 cells of enable
+multiplexers.
 
 Power
 =====
@@ -837,7 +838,10 @@ rule M4.W.3 (733 markers in the top's run, top-signoff-8). A hook after the
 bank's grid therefore replaces each via with an M4 landing of an even
 multiple of 24 nm by one bar cut under landings 72 nm tall, inside the pin
 (bank-route-6). The next run of the top found no marker of the rule in its
-340 windows (top-signoff-9).
+340 windows (top-signoff-9). Each bar is centred on its strap. The kit's via
+at the end of a pin is cut back to the pin, and a bar centred on that via
+stood 3 nm out of the strap, which broke M5.AUX.3 (38 markers in
+top-signoff-17).
 
 The top grid has M1 and M2 rails, M5 straps (a pair every 5.4 um) over the
 top logic, the channels and the east strip, and the mesh on M8 and M9 (every
@@ -902,14 +906,14 @@ from those pins to the cell.
    ``fakeram7_64x256``     5          2      10
    ======================  =========  =====  ==========
 
-On the sustained workload at TT the bank takes an estimated 48.3 mW
-(bank-signoff-16). Of that, 42.6 mW is the five data macros, 27.6 mW from their
-Liberty view and 15 mW from the table above, and 5.7 mW is the cells. The
+On the sustained workload at TT the bank takes an estimated 48.5 mW
+(bank-signoff-17). Of that, 42.6 mW is the five data macros, 27.6 mW from their
+Liberty view and 15 mW from the table above, and 5.9 mW is the cells. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. The bank's static IR drop rests on that power and is an estimate too,
-0.70% on VDD (4.89 mV) and 0.77% on VSS (5.36 mV) against its 1%
-(bank-signoff-16). The top with its four banks takes an estimated 239.9 mW
-and drops 1.19% on VDD and 1.28% on VSS against its 2% (top-signoff-17).
+0.69% on VDD (4.80 mV) and 0.75% on VSS (5.26 mV) against its 1%
+(bank-signoff-17). The top with its four banks takes an estimated 242.2 mW
+and drops 1.20% on VDD and 1.29% on VSS against its 2% (top-signoff-18).
 
 Size
 ====
@@ -949,9 +953,10 @@ lands nearest 22,000 cells, so the bank has five data macros and the design
 
 ``make bench-ways`` runs the twelve testbench runs on copies of the RTL built
 with 3, 4 and 6 ways. Every run passes at each count, except the sustained
-workload at 3 ways, which takes a wave every 4.49 cycles against 4.0 with the
+workload at 3 ways, which takes a wave every 4.47 cycles against 4.0 with the
 default seed (1) because its working set does not fit. Its random second
-half varies with the seed: seeds 1 to 26 gave 4.27 to 4.83 cycles a wave. Five ways, the built count, passes in
+half varies with the seed: seeds 1 to 26 gave 4.27 to 4.83 cycles a wave
+before the line capture, and were not run since. Five ways, the built count, passes in
 ``make bench``.
 
 The top's own logic is about three times its first estimate. The coalescer's
@@ -975,9 +980,11 @@ Reset stages and bank status                                6
 
 The cell settings of the sign-off limits are twice the first estimates, and
 the sign-off's size check accepts a synthesized netlist of up to 1.5 times
-the setting. The top's 58,769 cells are above its setting of 40,000 but
-within the 60,000 that the size check accepts (it passed on the netlist of
-top-synth-2). The estimate is corrected here to what the function needs, and
+the setting. The top's 59,215 cells are above its setting of 40,000 but
+within the 60,000 that the size check accepts (top-signoff-18). The 617 cells
+of enable multiplexers on the ungated L2 registers are part of that count,
+and ungating the request port's registers as well would have taken it to
+60,172. The estimate is corrected here to what the function needs, and
 the logic was neither padded nor cut to meet it. SLVT cells are at most 28%
 of each level's cells.
 
