@@ -75,13 +75,11 @@ Results
 =======
 
 The six targets ran at the end of one call of ``make signoff`` at commit
-``5e3ba52`` (``runs/top-signoff-17.rst``), on the databases that it built:
-the bank of bank-signoff-16 and the top of top-route-23, each with
-propagated clocks. The ECO's part of the call ran them on the ECO's
-databases in a second checkout at the same commit, with ``bench-eco``, and
-every one passed there too. The figures below are the frozen design's; the
-ECO's are the same but for the flat timing at func SS (setup +3.0 ps, hold
-+24.7 ps).
+``ab1eea5`` (``runs/top-signoff-18.rst``), on the databases that it built:
+the bank of bank-signoff-17 and the top of top-route-24, each with
+propagated clocks. The ECO's part of the same call ran them on the ECO's
+databases, with ``bench-eco``, and every one passed there too. The figures
+below are the frozen design's, and the ECO's are the same.
 
 =====================================  =================================================  ======
 Run                                    Figures                                            Result
@@ -90,13 +88,13 @@ Run                                    Figures                                  
                                        inverting
 ``scan-sim-top``                       80 chains: the top's 24 and the bank's 14 in       PASS
                                        each bank, 0 faults
-``flat-timing``                        func slow: setup 4.1 ps, hold 25.8 ps. func        PASS
-                                       fast: 78.9 ps, 12.1 ps. shift slow: 3,957.6 ps,
-                                       38.5 ps. shift fast: 4,474.6 ps, 14.2 ps. TNS 0.
+``flat-timing``                        func slow: setup 22.4 ps, hold 33.7 ps. func       PASS
+                                       fast: 86.0 ps, 10.9 ps. shift slow: 3,969.4 ps,
+                                       42.2 ps. shift fast: 4,482.5 ps, 14.1 ps. TNS 0.
                                        The paths across the bank pins pass in each
                                        mode and corner
-``target-checks``                      SLVT 0.8% bank, 11.5% top. Top logic region        PASS
-                                       60.3% (65% at most). Channels 10.26 to 11.66 um.
+``target-checks``                      SLVT 3.5% bank, 10.5% top. Top logic region        PASS
+                                       60.7% (65% at most). Channels 10.26 to 11.66 um.
                                        Every other target passes
 ``xcheck``                             222 cycles, no control output unknown after        PASS
                                        reset

@@ -125,3 +125,8 @@ bank-signoff-16,sfw_bank,sign-off (make signoff at 5e3ba52),46.1,0,12.2,,0,6694,
 top-signoff-17,almond_sfw,sign-off (make signoff at 5e3ba52),-3.5,-6.1,12.0,,38,12078,85562
 bank-eco-signoff-9,sfw_bank,sign-off of the ECO (make signoff-eco at 5e3ba52),46.1,0,12.2,,0,6694,29641
 top-eco-signoff-10,almond_sfw,sign-off of the ECO (make signoff-eco at 5e3ba52),-3.5,-6.1,12.0,,38,12078,85562
+top-route-24,almond_sfw,route (L2 output and skid registers ungated),-24.5,-97.1,-46.7,,0,16009,87103
+bank-signoff-17,sfw_bank,sign-off (make signoff at ab1eea5),35.0,0,10.7,,0,6731,30401
+top-signoff-18,almond_sfw,sign-off (make signoff at ab1eea5),10.9,0,12.1,,0,12175,87099
+bank-eco-signoff-10,sfw_bank,sign-off of the ECO (make signoff-eco at ab1eea5),35.0,0,10.7,,0,6731,30401
+top-eco-signoff-11,almond_sfw,sign-off of the ECO (make signoff-eco at ab1eea5),10.9,0,12.1,,0,12175,87099
